@@ -1,0 +1,493 @@
+Rotala-ZRWA interface
+=====================
+
+Rotala-ZRWA keeps the staging slots of the zone random-write areas. The
+command processor sends it LOOKUP, UPDATE and FLUSH descriptors on the west
+edge and receives one response for each. The flash write path takes copy
+descriptors from the south edge and returns a completion for each flushed
+zone. Software reads identification, status and event counters over AXI4-Lite
+on the north edge.
+
+Everything in this document is seen at the ports of ``zrwa_top``. The
+partition ports are described in the specification.
+
+Ports
+-----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 8 8 62
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - core clock, 937.5 MHz
+   * - ``axi_clk``
+     - in
+     - 1
+     - AXI4-Lite clock, 468.75 MHz, rising edges on every second ``core_clk`` rising edge
+   * - ``core_rst_n``
+     - in
+     - 1
+     - core reset, active low, asynchronous to both clocks
+   * - ``axi_rst_n``
+     - in
+     - 1
+     - AXI reset, active low, asynchronous to both clocks
+   * - ``cmd_valid``, ``cmd_ready``
+     - in, out
+     - 1, 1
+     - command handshake on ``core_clk``
+   * - ``cmd_data``
+     - in
+     - 128
+     - command descriptor
+   * - ``rsp_valid``, ``rsp_ready``
+     - out, in
+     - 1, 1
+     - response handshake on ``core_clk``
+   * - ``rsp_data``
+     - out
+     - 96
+     - response descriptor
+   * - ``cpy_valid``, ``cpy_ready``
+     - out, in
+     - 1, 1
+     - copy descriptor handshake on ``core_clk``
+   * - ``cpy_data``
+     - out
+     - 128
+     - copy descriptor
+   * - ``fcmp_valid``, ``fcmp_ready``
+     - in, out
+     - 1, 1
+     - flush completion handshake on ``core_clk``
+   * - ``fcmp_data``
+     - in
+     - 32
+     - flush completion
+   * - ``axil_awvalid``, ``axil_awready``, ``axil_awaddr``, ``axil_awprot``
+     - in, out, in, in
+     - 1, 1, 12, 3
+     - write address channel on ``axi_clk``
+   * - ``axil_wvalid``, ``axil_wready``, ``axil_wdata``, ``axil_wstrb``
+     - in, out, in, in
+     - 1, 1, 32, 4
+     - write data channel
+   * - ``axil_bvalid``, ``axil_bready``, ``axil_bresp``
+     - out, in, out
+     - 1, 1, 2
+     - write response channel
+   * - ``axil_arvalid``, ``axil_arready``, ``axil_araddr``, ``axil_arprot``
+     - in, out, in, in
+     - 1, 1, 12, 3
+     - read address channel
+   * - ``axil_rvalid``, ``axil_rready``, ``axil_rdata``, ``axil_rresp``
+     - out, in, out, out
+     - 1, 1, 32, 2
+     - read data channel
+   * - ``scan_en``
+     - in
+     - 1
+     - scan shift enable, 0 in functional operation
+   * - ``test_mode``
+     - in
+     - 1
+     - test mode, 0 in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 12, 12
+     - scan chains (see the specification for the chain map)
+
+Every handshake is the usual valid/ready pair. A transfer takes place at a
+rising edge at which both are high. A valid that is high stays high, with its
+data unchanged, until the transfer. Ready may rise and fall freely.
+``axil_awprot`` and ``axil_arprot`` are accepted and ignored.
+
+Commands
+--------
+
+A command is 128 bits. The opcode is in bits 127:124 and a tag chosen by the
+command processor in bits 123:108. The tag comes back unchanged in every
+response to the command. Bits 107:0 hold the payload.
+
+A zone is named by 9 bits and a sector by 6 bits. ``zone[1:0]`` selects one of
+the four banks and ``zone[8:2]`` is the zone's index inside that bank.
+
+.. list-table:: Opcodes
+   :header-rows: 1
+
+   * - opcode
+     - command
+     - payload
+   * - ``4'h1``
+     - LOOKUP
+     - four lanes, lane *i* in bits 16 *i* + 15 : 16 *i*; bits 107:64 reserved
+   * - ``4'h2``
+     - UPDATE
+     - ``zone`` in 14:6, ``sector`` in 5:0, write tag in 17:16; bits 107:18 and 15 reserved
+   * - ``4'h3``
+     - FLUSH
+     - ``zone`` in 14:6; bits 107:15 and 5:0 reserved
+   * - any other
+     - unknown
+     - none
+
+.. list-table:: LOOKUP lane (16 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - lane valid
+   * - 14:6
+     - zone
+   * - 5:0
+     - sector
+
+The fields of a lane whose valid bit is 0 are ignored. Reserved bits must be
+zero.
+
+Table entry
+-----------
+
+An entry names where a sector is staged. It is 16 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 15
+     - valid
+   * - 14:13
+     - write tag of the UPDATE that staged the sector
+   * - 12:0
+     - slot, 0 to 8,191, in the bank's own staging area
+
+A sector that is not staged reads as an all-zero entry. Slots belong to a
+bank, so the command processor forms the DRAM address from the bank number
+(``zone[1:0]``) and the slot.
+
+Responses
+---------
+
+A response is 96 bits.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 95:92
+     - kind: ``4'h1`` LOOKUP, ``4'h2`` UPDATE, ``4'h3`` FLUSH accept, ``4'h4`` FLUSH_DONE, ``4'h0`` answer to an unknown opcode
+   * - 91:90
+     - status: ``2'b00`` OK, ``2'b01`` BUSY, ``2'b10`` ERROR
+   * - 89:74
+     - tag of the command
+   * - 73:68
+     - zero
+   * - 67:64
+     - lane mask
+   * - 63:0
+     - four entries, entry *i* in bits 16 *i* + 15 : 16 *i*
+
+.. list-table:: Response contents
+   :header-rows: 1
+
+   * - case
+     - status
+     - lane mask
+     - entries
+   * - LOOKUP
+     - OK
+     - the lanes whose valid bit was set
+     - entry *i* is lane *i*'s entry, zero for a lane that was not valid
+   * - UPDATE accepted
+     - OK
+     - ``4'b0001``
+     - entry 0 is the new entry: valid 1, the command's write tag, the slot
+   * - UPDATE of a flushing zone
+     - BUSY
+     - 0
+     - zero
+   * - FLUSH accepted
+     - OK
+     - 0
+     - zero
+   * - FLUSH of a flushing zone, or with eight flushes open
+     - BUSY
+     - 0
+     - zero
+   * - FLUSH_DONE
+     - OK, or ERROR if the bank refused the cleanup
+     - 0
+     - entry 0 is ``{7'b0, zone}``, the others zero
+   * - unknown opcode or a non-zero reserved bit
+     - ERROR
+     - 0
+     - zero
+
+A LOOKUP with no valid lane is answered OK with an empty lane mask. A
+response with BUSY or ERROR status changed no state.
+
+Order of responses
+~~~~~~~~~~~~~~~~~~
+
+Responses to LOOKUP, UPDATE and FLUSH leave in command order. FLUSH_DONE
+responses are placed between them. A FLUSH_DONE never leaves before the
+accept response of its own FLUSH. Apart from that rule its position is free.
+
+Latency and rate
+~~~~~~~~~~~~~~~~
+
+Latency is counted from the rising edge at which a command is accepted to the
+rising edge at which the command processor first samples its response with
+``rsp_valid`` high. With ``rsp_ready`` held high and no other traffic:
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - latency in ``core_clk`` cycles
+   * - LOOKUP whose lanes need at most one table word in each bank
+     - 5
+   * - LOOKUP with four lanes in four different words of one bank
+     - 8
+   * - UPDATE, bank with free slots and room in its in-flight table
+     - 5
+
+A bank serves one table word per cycle. Lanes of one LOOKUP in the same bank
+and the same table word (the same zone and the same ``sector[5:3]``) are
+served by one read. Lanes in one bank and different words are served one word
+after another. With LOOKUPs whose four lanes fall in four banks, the block
+answers one LOOKUP per cycle, four lookups per cycle overall. A bank accepts
+one UPDATE every two cycles as long as its outstanding updates fit its
+in-flight table (16 entries).
+
+Copy descriptors
+----------------
+
+After a FLUSH has been accepted and every UPDATE accepted before it to that
+zone has been applied, the block walks the zone's staged sectors in sector
+order. Each run of consecutive staged sectors inside one table word (sectors
+8 *w* to 8 *w* + 7) becomes one copy descriptor. A zone with no staged sector
+gives one descriptor with count 0.
+
+.. list-table:: Copy descriptor (128 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 127:119
+     - zone
+   * - 118:113
+     - first sector of the run
+   * - 112:109
+     - count, 1 to 8 (0 for a zone with no staged sector)
+   * - 108
+     - last descriptor of this flush
+   * - 107:104
+     - zero
+   * - 103:0
+     - slots: slot *k* of the run in bits 13 *k* + 12 : 13 *k*, zero past the count
+
+Descriptors of one flush leave in sector order, and the descriptors of
+different flushes do not interleave. Flushes are walked in the order in
+which they were accepted inside one bank. The order between flushes in
+different banks is free.
+
+Flush completions
+-----------------
+
+The flash write path returns one completion for each flush, after the
+descriptor with the last flag has been taken and the data has been copied.
+
+.. list-table:: Completion (32 bits)
+   :header-rows: 1
+
+   * - bits
+     - field
+   * - 8:0
+     - zone
+   * - 31:9
+     - reserved, zero
+
+A completion is taken when its zone has a flush whose last descriptor has
+left on ``cpy_data`` and whose completion has not yet arrived. The block then
+clears the zone's table entries and bitmaps, releases its slots and sends
+FLUSH_DONE with the FLUSH's tag. Any other completion (an unknown zone, a
+zone whose walk is still running, a second completion for one flush, or one
+with a non-zero reserved bit) is counted as an error, captured in
+``ERROR_INFO`` if that is empty, and dropped. Completions are always accepted
+once the block is out of reset and initialised.
+
+Requests that meet on one resource
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - case
+     - outcome
+   * - LOOKUP after an UPDATE of the same sector
+     - returns the UPDATE's entry, however soon it follows
+   * - LOOKUP before an UPDATE of the same sector
+     - returns the entry from before the UPDATE
+   * - two UPDATEs of one sector
+     - each gets its own slot, a LOOKUP after the second returns the second, and the first slot is released
+   * - two UPDATEs of different sectors in one table word
+     - both are kept, whatever the spacing
+   * - UPDATE of a sector that is already staged, with free slots
+     - a new slot is given and the old one is released once the new entry is written
+   * - UPDATE with no free slot in the bank
+     - every sector of the bank is then staged. The UPDATE is answered OK with the sector's present slot and the new write tag, and that slot stays allocated
+   * - UPDATE of a zone that is flushing
+     - BUSY, no state change. A zone flushes from the accept of its FLUSH to its FLUSH_DONE
+   * - FLUSH of a zone that is flushing
+     - BUSY, no state change
+   * - FLUSH with eight flushes open
+     - BUSY, no state change
+   * - UPDATE accepted before a FLUSH of its zone
+     - applied before the walk reads the zone, so its slot appears in the descriptors
+   * - LOOKUP of a zone that is flushing, before its completion
+     - returns the staged entries
+   * - LOOKUP of a zone during its cleanup
+     - returns, for each word, the entry from before or after that word is cleared; which one is free
+   * - LOOKUP of a zone after its FLUSH_DONE
+     - returns zero entries
+   * - completion during the walk, duplicate or unknown
+     - counted as an error and dropped
+   * - AXI write and read waiting together
+     - the write is performed first, and the read returns the written value
+
+Use of slots
+~~~~~~~~~~~~
+
+The block gives out slot numbers and does not see DRAM. The command processor
+and the flash write path must keep these rules, on which the reuse of slots
+depends:
+
+* The command processor performs its DRAM accesses to one slot in the order of
+  the responses that named the slot.
+* The command processor sends a FLUSH only after every staged write to that
+  zone has reached DRAM.
+* The flash write path reads every slot of a flush before it returns the
+  completion.
+* The flash write path's copy engine is reset by ``core_rst_n`` together with
+  this block, so that no copy or completion from before a core reset survives
+  it.
+
+Registers
+---------
+
+The AXI4-Lite slave decodes ``axil_awaddr[11:2]`` and ``axil_araddr[11:2]``.
+Address bits 1:0 are ignored. Every register is 32 bits.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 20 8 62
+
+   * - offset
+     - name
+     - access
+     - contents
+   * - ``0x000``
+     - ``ID``
+     - RO
+     - ``32'h5A52_5741``
+   * - ``0x004``
+     - ``CONFIG``
+     - RO
+     - 7:0 in-flight table depth, 11:8 banks (4), 15:12 flush table entries (8)
+   * - ``0x008``
+     - ``CONTROL``
+     - RW
+     - 0: ``count_enable``, reset value 1. Event counters count only while it is 1. Bits 31:1 read 0
+   * - ``0x00C``
+     - ``CLEAR``
+     - WO
+     - writing 1 to bit 0 clears every event counter, to bit 1 clears ``ERROR_COUNT`` and ``ERROR_INFO``. Reads 0
+   * - ``0x010``
+     - ``STATUS``
+     - RO
+     - 0: ``ready``, every bank has cleared its memories since the last core reset. 7:4: open flushes, 0 to 8
+   * - ``0x014``
+     - ``ERROR_COUNT``
+     - RO
+     - ERROR responses plus dropped completions, saturating at ``32'hFFFF_FFFF``
+   * - ``0x018``
+     - ``ERROR_INFO``
+     - RO
+     - the first error since the last clear. 31: valid, 30: source (0 command, 1 completion), 27:24: opcode of the command, 15:0: tag of the command or ``{7'b0, zone}`` of the completion
+   * - ``0x020``
+     - ``LOOKUP_COUNT``
+     - RO
+     - LOOKUP responses sent with status OK
+   * - ``0x024``
+     - ``UPDATE_COUNT``
+     - RO
+     - UPDATE responses sent with status OK
+   * - ``0x028``
+     - ``FLUSH_COUNT``
+     - RO
+     - FLUSH_DONE responses sent
+   * - ``0x02C``
+     - ``BUSY_COUNT``
+     - RO
+     - responses sent with status BUSY
+   * - ``0x030``
+     - ``COPY_COUNT``
+     - RO
+     - copy descriptors sent on ``cpy_data``
+   * - ``0x034``
+     - ``COMPLETION_COUNT``
+     - RO
+     - completions taken
+
+Event counters are 32 bits and wrap. A response or a descriptor counts in the
+cycle in which its transfer takes place. A read accepted after the B response
+of a ``CLEAR`` write sees only events counted after the clear.
+
+The slave serves one transaction at a time. It accepts a write when both
+``axil_awvalid`` and ``axil_wvalid`` are high, raising ``axil_awready`` and
+``axil_wready`` together, and answers on the B channel. A write to
+``CONTROL`` takes only bytes whose ``axil_wstrb`` bit is set. A write to a
+read-only register is ignored and answered OKAY. A read or write of an offset
+not in the table is answered SLVERR, and a read of it returns 0. When a
+write and a read wait together, the write is served first.
+
+Resets
+------
+
+Each clock domain has its own reset. Both pins are synchronized inside the
+block, on assertion as well as on release, so every output changes only after
+a rising edge of its own clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - item
+     - rule
+   * - minimum length
+     - ``core_rst_n`` low for at least 4 ``core_clk`` cycles, ``axi_rst_n`` low for at least 4 ``axi_clk`` cycles, with the clock running
+   * - ports closed
+     - ``cmd_ready`` and ``rsp_valid`` are low from at most the fourth ``core_clk`` rising edge after ``core_rst_n`` falls, and ``cpy_valid`` and ``fcmp_ready`` from at most the fifth, until the block has cleared its memories. ``axil_awready``, ``axil_wready``, ``axil_arready``, ``axil_bvalid`` and ``axil_rvalid`` are low from at most the fourth ``axi_clk`` rising edge after ``axi_rst_n`` falls, and open again at most four ``axi_clk`` rising edges after it rises
+   * - transfers near the reset
+     - a transfer that takes place before its port closes is accepted. Its effect, and any response to it, may be lost to the reset
+   * - after a core reset
+     - the table, bitmaps, in-flight tables, flush table and queues are empty, every slot is free, event counters and error capture are zero. ``cmd_ready`` and ``fcmp_ready`` rise once every bank has cleared its memories, at most 280 ``core_clk`` cycles after ``core_rst_n`` rises. A command may be sent in the first cycle
+   * - after an AXI reset
+     - ``CONTROL`` is 1 and no AXI transaction is open. The core side keeps running, and its state, counters included, is unchanged
+   * - core reset alone
+     - the AXI slave keeps serving. ``STATUS.ready`` reads 0 until the clear is done, and counters read 0
+   * - AXI reset alone
+     - commands, flushes and completions go on. ``count_enable`` is taken as 1 while the AXI side is in reset
+   * - both together
+     - each domain behaves as above

@@ -1,0 +1,579 @@
+Rotala-ZRWA specification
+=========================
+
+Rotala-ZRWA translates sector addresses inside the zone random-write areas of
+the zoned-namespace SSD controller. The host may rewrite any 4 KiB sector of
+a zone's 256 KiB window (64 sectors) ahead of the write pointer. Each such
+write is given a DRAM staging slot, which we record in an indirection table.
+Reads ask us whether a sector is staged and where. A flush walks the zone's
+valid bitmap, turns runs of staged sectors into copy descriptors for the flash
+write path, and frees the zone when the flash path reports completion. There
+is one instance for each controller, built on ASAP7 at 937.5 MHz.
+
+What is seen at the ports is in the interface document. This document gives
+the structure behind it: levels, units, pipelines, memories, clocks, resets,
+floorplan and the budgets that follow from them.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - macros in each
+     - starting utilization
+   * - top
+     - ``zrwa_top``
+     - 1
+     - none
+     - channels at most 12 um wide
+   * - bank partition
+     - ``zrwa_bank``
+     - 4 (``u_bank_0`` to ``u_bank_3``)
+     - 4 x ``fakeram_256x128``, 3 x ``fakeregfile_128x64``
+     - 52%
+   * - merge partition
+     - ``zrwa_merge``
+     - 1 (``u_merge``)
+     - 2 x ``fakeram_256x64``
+     - 50% (revision A), about 54% (revision B)
+
+The four banks are one hardened block placed four times. A bank has no bank
+number and no parameter override, because the top steers by zone. The
+in-flight table depth is the parameter ``INFLIGHT_DEPTH`` of ``zrwa_bank``
+(allowed 8 to 24).
+
+Every macro sits behind a wrapper (``zrwa_sram_256x128``, ``zrwa_rf_128x64``,
+``zrwa_sram_256x64``), every clock gate behind ``zrwa_clock_gate`` (the kit's
+ICG cell, test enable on ``scan_en``) and every reset synchronizer behind
+``zrwa_reset_sync``. ``fakeram_256x128`` and ``fakeram_256x64`` are single
+port: one read or one whole-word write a cycle, read data one cycle after the
+address. ``fakeregfile_128x64`` has a read port and a write port with a bit
+mask. A read and a write of one row in the same cycle return the old row,
+and the RTL never depends on that case.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - relation
+   * - ``core_clk``
+     - ``core_clk``
+     - 1.0667 ns (937.5 MHz, 7,500 MT/s divided by eight)
+     - main clock
+   * - ``axi_clk``
+     - ``axi_clk``
+     - 2.1333 ns (468.75 MHz)
+     - synchronous, rising edges aligned with every second ``core_clk`` rising edge
+
+The modes are ``func`` and ``shift``. In ``shift`` both clocks run at 10 ns,
+``scan_en`` and ``test_mode`` are 1 by case analysis and only scan paths are
+timed. Capture uses the ``func`` timing. Uncertainty is 32 ps for setup and
+8 ps for hold in both modes. Timing is signed off at SS (0.63 V, 100 C) with
+5% OCV, and hold also at FF. The macros have only a typical view, so they
+carry a 10% derate.
+
+Transfers between ``axi_clk`` and ``core_clk`` are timed paths, because the
+clocks come from one source. The core side samples AXI-side state only in a
+``core_clk`` cycle that starts with an ``axi_clk`` edge. A registered phase
+signal marks those cycles. It is derived from a toggle register in the AXI
+domain, which the core domain compares with its own copy, so it is right
+whatever the reset order of the two domains.
+
+Resets
+------
+
+``core_rst_n`` and ``axi_rst_n`` each pass through a ``zrwa_reset_sync`` in
+the top: two flip-flops without asynchronous reset, so assertion and release
+both reach the logic on a clock edge. In ``test_mode`` the synchronizer passes
+the pin straight through, so that the tester controls the reset.
+
+Behind the synchronizer the reset is a registered synchronous signal, and
+every other flip-flop is a plain scan flip-flop without an asynchronous
+reset. Handshake outputs are closed from flip-flops one edge before the logic
+behind them is reset:
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge after the pin is sampled low
+     - top
+     - partitions
+   * - 1
+     - synchronizer first stage
+     -
+   * - 2
+     - synchronizer output low
+     -
+   * - 3
+     - ``cmd_ready``, ``rsp_valid`` and the AXI ready and valid outputs low, top reset register low
+     - reset input low
+   * - 4
+     - top logic in reset
+     - ``cpy_valid`` and ``fcmp_ready`` low, partition reset register low
+   * - 5
+     -
+     - partition logic in reset
+
+The minimum reset length of four cycles covers the first stage's
+metastability and one cycle in which every register of the domain is held in
+reset. The macros keep their contents through a reset. After the core reset
+is released every bank writes zero to all 256 words of its table macros and
+all 128 rows of its bitmaps, the seven macros in parallel (256 cycles). A bank
+raises ``bank_ready`` when it is done. The top grants no command credit to a
+bank that is not ready, and the merge keeps ``fcmp_ready`` low until all four
+are.
+
+A reset of the AXI domain alone resets the AXI slave and ``CONTROL``. A reset
+of the core domain alone leaves the AXI slave serving, with counters at zero.
+
+Commands through the block
+--------------------------
+
+A LOOKUP runs through five registers. With one word per bank it is answered
+five cycles after it is accepted.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - register
+     - place
+   * - 1
+     - command input register
+     - top, at the west edge
+   * - 2
+     - bank request register
+     - bank, behind its south pins
+   * - 3
+     - table macro address taken, in-flight search result registered
+     - bank
+   * - 4
+     - bank result register
+     - bank, before its south pins
+   * - 5
+     - response register (``rsp_data``)
+     - top, at the west edge
+
+Four lanes in four words of one bank take reads at edges 3 to 6 and are
+answered from edge 8, which is the eight-cycle limit. The lookup path
+therefore has no pipeline register in the spine. The paths from the input
+register to bank 3 and from bank 3's result register to the response
+register are about 540 um long, and close in one cycle with repeaters on M6
+and M7.
+
+Front end (top)
+~~~~~~~~~~~~~~~
+
+The command input register takes ``cmd_data`` behind the pin, with one skid
+register so that ``cmd_ready`` can come from a flip-flop. Decode checks the
+opcode and the reserved bits, and finds for each bank the lanes it serves and
+the number of results it will return (the number of distinct table words
+among its lanes). A command that needs no bank (an error, a LOOKUP with no
+valid lane, a FLUSH with eight flushes open) takes only an entry of the
+command order queue.
+
+A command is dispatched to every bank it needs in one cycle, and only when
+each of them is ready, has a request credit, and has room in its return queue
+for all of the command's results. A bank never waits for the top, so no cycle
+of waits can form. The command order queue has 16 entries and holds, for each
+command, its kind, tag, lane mask, the banks and lanes it uses, and a
+locally decided status.
+
+Each bank's results enter a return queue of 8 entries in the top. The
+response register holds the oldest command's response while it is being
+assembled. Each lane of it is filled from the four banks' return queues or
+straight from the banks' result ports, through a four-to-one selection by the
+lane's zone, over as many cycles as the command needs. When every lane and
+every bank part has arrived, ``rsp_valid`` rises. In the cycle in which a
+response leaves, the register loads whatever has arrived for the next
+command, so a stream of single-word LOOKUPs leaves at one a cycle.
+
+A FLUSH_DONE from the merge waits in the top until the response register is
+free between two responses, and until no FLUSH of the same zone is in the
+command order queue, so it never leaves before its own accept. It then takes
+the response register for one response.
+
+The top counts open flushes. A FLUSH is dispatched to its bank only with
+fewer than eight open, and the count falls when the bank answers BUSY or when
+the FLUSH_DONE leaves.
+
+Bank partition
+~~~~~~~~~~~~~~
+
+A bank serves 128 open zones (``zone[8:2]``) with these memories:
+
+.. list-table::
+   :header-rows: 1
+
+   * - memory
+     - macros
+     - organization
+   * - indirection table
+     - 4 x 256x128, single port
+     - word address ``{zone[8:2], sector[5:3]}``, macro ``zone[8:7]``, eight entries a word, entry ``sector[2:0]`` in bits 16 *e* + 15 : 16 *e*
+   * - sector-valid bitmap
+     - 1 x 128x64, 1R1W
+     - row ``zone[8:2]``, bit ``sector``, written with the bit mask; read by cleanup
+   * - bitmap copy for the merge walk
+     - 1 x 128x64, 1R1W
+     - same content, read by the walk
+   * - staging-slot bitmap
+     - 1 x 128x64, 1R1W
+     - row ``slot[12:6]``, bit ``slot[5:0]``, 1 means allocated
+   * - in-flight table
+     - ``INFLIGHT_DEPTH`` entries in flops
+     - ``{zone, sector, slot, write tag, in place}`` of accepted updates not yet written, with their age order
+
+The bank takes requests from its request queue (4 entries) strictly in order.
+
+*LOOKUP.* The request names up to four lanes. The bank serves the lanes of
+the first table word among them with one read, then the next word, and so on.
+In the cycle of the read each served lane searches the in-flight table, and
+the newest matching entry replaces the stored entry in the result. Each read
+gives one result with the lane mask and entries of the lanes it served; the
+last result of the request is marked.
+
+*UPDATE.* A zone that is flushing gets BUSY. Otherwise the update takes a
+slot from the prefetch queue, enters the in-flight table and is answered in
+the same cycle. It waits while the in-flight table is full, or while the
+prefetch queue is empty and the free count is not zero. With a free count of
+zero it waits until the in-flight table and the release path are empty. Every
+slot is then named by a table entry, so every sector of the bank is staged.
+The update then reads its table word, enters the in-flight table with the
+sector's present slot, marked *in place*, and is answered with that slot and
+its own write tag.
+
+*FLUSH.* A zone that is flushing gets BUSY. Otherwise the bank marks the zone
+flushing, answers OK, and passes the zone and tag to the merge through its
+flush-start port.
+
+*Allocator.* The prefetch queue holds up to 8 free slots. Slots released by
+retirements and cleanups enter the free queue. A slot at the head of the free
+queue goes straight into the prefetch queue while it has room, keeping its
+bitmap bit set, and otherwise back into the slot bitmap, whose bit is then
+cleared with a masked write. When neither supplies a slot, the allocator
+reads the next row of the slot bitmap, takes its lowest free bit and sets it
+with a masked write as the slot enters the prefetch queue, so a slot is
+marked allocated before anyone can receive it. The bank counts its free slots:
+the count falls when an update takes a slot and rises when a slot enters the
+free queue.
+
+*Drain.* The drain retires the oldest in-flight entry with a read cycle and a
+write cycle on the table port. In the read cycle it compares the oldest
+entry's word with every valid entry and registers the match vector and, for
+each of the eight sectors, the newest matching entry's field. In the write
+cycle the new word is the macro's read data with those fields inserted, so
+the loop from the macro's clock-to-output through the insert to ``wd_in``
+holds only an AND-OR per bit. Each table macro has its own insert logic in the
+column beside its pins. All matched entries retire together. In the same cycle
+both sector-valid bitmaps get the written sectors' bits set by one masked
+write of the zone's row. The old slots that the write overwrites go to the
+free queue, except where the newest entry is in place, and so do the slots of
+superseded entries that are not in place. A retirement starts only when the
+release path is empty, because it can release up to one slot for each entry
+it retires.
+
+*Cleanup.* On a cleanup request from the merge the bank refuses a zone that is
+not flushing. Otherwise it reads the zone's row of the sector-valid bitmap and
+then, for each word holding a valid bit, reads the word and writes it back as
+zero in the next cycle. The word's valid slots are released to the free queue
+in that write cycle, so no slot is free while a table entry still names it.
+It then clears both bitmap rows and the flushing flag and reports done.
+
+*Walk.* The merge asks for the bitmap copy's row of a zone, or a table word.
+A walk request of zone *z* is served only when no in-flight entry names *z*,
+so every update accepted before the FLUSH has been written. Row reads use the
+copy's own read port. The data returns on a 192-bit bus: the row in bits
+191:128 or the word in bits 127:0, the rest zero, and the bus is zero when
+no data is returned.
+
+*Table port.* One table access a cycle. The requesters, in order of priority:
+
+1. the write half of a drain or cleanup, in the cycle after its read
+2. a requester whose wait counter has reached 32 (lookup, drain read, walk read, cleanup read, in that order)
+3. the drain read, when the in-flight table is at least half full
+4. a lookup (and the table read of an in-place update)
+5. the drain read
+6. a walk read
+7. a cleanup read
+
+A requester's wait counter counts the cycles in which it waits and is
+cleared when it is served. A waiting requester is therefore served within 40
+cycles. A stream of lookups alone, or of updates alone, never reaches the
+counters' limit.
+
+Merge partition
+~~~~~~~~~~~~~~~
+
+The flush table has eight entries, each holding the bank, zone, tag and state
+of one open flush.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - leaves it when
+   * - waiting to walk
+     - the entry is the oldest waiting, and no walk runs
+   * - walking
+     - its last descriptor has entered the descriptor queue
+   * - sending
+     - its last descriptor has left on ``cpy_data``
+   * - waiting for completion
+     - a completion names its zone
+   * - cleanup pending
+     - its bank takes the cleanup request (one cleanup at a time in each bank)
+   * - cleaning
+     - the bank reports done or refused
+   * - done
+     - the top takes the FLUSH_DONE, and the entry is free
+
+The walk reads the zone's bitmap row, then each table word whose eight bits
+hold a valid bit, one read at a time. It turns each run of valid sectors
+inside a word into a descriptor and marks the last one. A zone with no valid
+bit gives one descriptor with count 0 and the last flag. Descriptors queue in
+the two 256x64 macros, used side by side as one 256 x 128 single-port queue,
+with a two-entry flop buffer in front of ``cpy_data``. A single-port queue
+passes one descriptor every two cycles, far above the flash path's rate.
+
+A completion is taken in the cycle after the pin. An entry waiting for
+completion whose bank and zone match takes it. Any other completion is
+reported to the top as an error.
+
+Top-level wiring
+~~~~~~~~~~~~~~~~
+
+The walk buses of the four banks are ORed in the spine and registered once in
+the top before the merge. Flush starts from the four banks reach the merge
+through a round-robin selection in the top. Walk and cleanup requests from
+the merge go to the bank that ``zone[1:0]`` names.
+
+Partition ports
+---------------
+
+All partition ports are on ``core_clk``. Inputs are registered at the
+partition edge unless the table says otherwise.
+
+.. list-table:: ``zrwa_bank``
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``
+     - in
+     - 1
+     - clock
+   * - ``core_rst_n``
+     - in
+     - 1
+     - registered synchronous reset from the top, active low
+   * - ``scan_en``, ``test_mode``
+     - in
+     - 1, 1
+     - scan enable, test mode
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - scan chains
+   * - ``bank_ready``
+     - out
+     - 1
+     - memories cleared since the last reset
+   * - ``req_valid``
+     - in
+     - 1
+     - request into the request queue (the top holds a credit for it)
+   * - ``req_op``
+     - in
+     - 2
+     - 0 LOOKUP, 1 UPDATE, 2 FLUSH
+   * - ``req_lane_mask``
+     - in
+     - 4
+     - LOOKUP lanes served by this bank; UPDATE and FLUSH use lane 0
+   * - ``req_lanes``
+     - in
+     - 52
+     - lane *i* in bits 13 *i* + 12 : 13 *i*: ``{zone[8:2], sector}``
+   * - ``req_wtag``
+     - in
+     - 2
+     - UPDATE write tag
+   * - ``req_tag``
+     - in
+     - 16
+     - FLUSH tag, passed to the merge
+   * - ``req_credit``
+     - out
+     - 1
+     - one request queue entry freed
+   * - ``res_valid``
+     - out
+     - 1
+     - result, from the bank result register; the top has reserved room
+   * - ``res_status``
+     - out
+     - 2
+     - OK or BUSY
+   * - ``res_last``
+     - out
+     - 1
+     - last result of the request
+   * - ``res_lane_mask``, ``res_entries``
+     - out
+     - 4, 64
+     - lanes served by this result and their entries; UPDATE uses lane 0
+   * - ``fls_valid``, ``fls_ready``
+     - out, in
+     - 1, 1
+     - flush start to the merge
+   * - ``fls_zone``, ``fls_tag``
+     - out
+     - 7, 16
+     - ``zone[8:2]`` and tag of the accepted FLUSH
+   * - ``wlk_valid``, ``wlk_ready``
+     - in, out
+     - 1, 1
+     - walk read request
+   * - ``wlk_word_read``
+     - in
+     - 1
+     - 0 bitmap copy row, 1 table word
+   * - ``wlk_zone``, ``wlk_word``
+     - in
+     - 7, 3
+     - ``zone[8:2]`` and ``sector[5:3]``
+   * - ``wlk_rvalid``, ``wlk_rdata``
+     - out
+     - 1, 192
+     - walk read data, zero when not valid
+   * - ``cln_valid``, ``cln_ready``
+     - in, out
+     - 1, 1
+     - cleanup request
+   * - ``cln_zone``
+     - in
+     - 7
+     - ``zone[8:2]``
+   * - ``cln_done``, ``cln_refused``
+     - out
+     - 1, 1
+     - cleanup finished (one-cycle pulse), refused for a zone not flushing
+
+.. list-table:: ``zrwa_merge``
+   :header-rows: 1
+   :widths: 25 8 8 59
+
+   * - port
+     - dir
+     - width
+     - meaning
+   * - ``core_clk``, ``core_rst_n``, ``scan_en``, ``test_mode``
+     - in
+     - 1 each
+     - as for the bank
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 2, 2
+     - scan chains
+   * - ``banks_ready``
+     - in
+     - 1
+     - every bank has cleared its memories
+   * - ``fls_valid``, ``fls_ready``
+     - in, out
+     - 1, 1
+     - flush start
+   * - ``fls_zone``, ``fls_tag``
+     - in
+     - 9, 16
+     - zone and tag
+   * - ``wlk_valid``, ``wlk_ready``
+     - out, in
+     - 1, 1
+     - walk read request, one outstanding
+   * - ``wlk_word_read``, ``wlk_zone``, ``wlk_word``
+     - out
+     - 1, 9, 3
+     - as for the bank, with the full zone
+   * - ``wlk_rvalid``, ``wlk_rdata``
+     - in
+     - 1, 192
+     - walk read data, registered in the top
+   * - ``cln_valid``, ``cln_ready``, ``cln_zone``
+     - out, in, out
+     - 1, 1, 9
+     - cleanup request
+   * - ``cln_done``, ``cln_refused``
+     - in
+     - 4, 4
+     - from each bank
+   * - ``fdn_valid``, ``fdn_ready``
+     - out, in
+     - 1, 1
+     - FLUSH_DONE to the top
+   * - ``fdn_zone``, ``fdn_tag``, ``fdn_error``
+     - out
+     - 9, 16, 1
+     - zone, tag, cleanup refused
+   * - ``cpy_valid``, ``cpy_ready``, ``cpy_data``
+     - out, in, out
+     - 1, 1, 128
+     - copy descriptors, straight to the top's south pins
+   * - ``fcmp_valid``, ``fcmp_ready``, ``fcmp_data``
+     - in, out, in
+     - 1, 1, 32
+     - completions, straight from the top's south pins
+   * - ``cmp_error``
+     - out
+     - 1
+     - a completion was dropped (one-cycle pulse)
+   * - ``cmp_error_zone``
+     - out
+     - 9
+     - its zone, for the error capture
+   * - ``cmp_taken``
+     - out
+     - 1
+     - a completion was taken (one-cycle pulse)
+   * - ``open_flushes``
+     - out
+     - 4
+     - entries in use
+
+Scan
+----
+
+Every flip-flop except the reset synchronizer stages is a scan flip-flop.
+Chains stay inside one clock domain and one level. The top stitches the
+partitions' chains to its own ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``scan_in`` / ``scan_out`` bits
+     - chains
+   * - 0
+     - top, ``core_clk``
+   * - 1
+     - top, ``axi_clk``
+   * - 2 + 2 *b*, 3 + 2 *b*
+     - bank *b*
+   * - 10, 11
+     - merge
+
+The RTL declares the scan ports of every level and ties its scan outputs
+low. The flow replaces the flip-flops with scan flip-flops and stitches the
+chains by placement.
