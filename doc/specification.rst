@@ -577,3 +577,207 @@ partitions' chains to its own ports:
 The RTL declares the scan ports of every level and ties its scan outputs
 low. The flow replaces the flip-flops with scan flip-flops and stitches the
 chains by placement.
+
+Sizes and budgets
+-----------------
+
+Memories and areas
+~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro
+     - size (um)
+     - area (um2)
+     - count
+     - total (um2)
+   * - ``fakeram_256x128``
+     - 16.72 x 84.00
+     - 1,404.5
+     - 16
+     - 22,471.7
+   * - ``fakeregfile_128x64``
+     - 8.36 x 33.60
+     - 280.9
+     - 12
+     - 3,370.8
+   * - ``fakeram_256x64``
+     - 16.72 x 42.00
+     - 702.2
+     - 2
+     - 1,404.5
+
+A bank holds 6,460.8 um2 of macros. In the plan's 128 x 148 um outline
+(18,944 um2) the starting utilization of 52% leaves 3,390 um2 for standard
+cells, which is 22,000 cells at an average of 0.154 um2. The merge holds
+1,404.5 um2 of macros, and its 160 x 54.72 um outline (8,755 um2) at 50%
+leaves 2,973 um2, about 19,000 cells. Revision B keeps the same cells in a
+160 x 51.072 um outline (8,171.5 um2), which gives 53.6%. The outlines are
+set from the synthesized netlists at RTL freeze.
+
+Die and floorplan
+~~~~~~~~~~~~~~~~~
+
+The die is 548 x 218.72 um (2.51:1). From north to south it holds the bank
+row (148 um), the spine (12 um), and the south band (54.72 um of merge and a
+4 um channel under it for the south port buffers):
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - x (um)
+     - y (um)
+   * - ``u_bank_0`` to ``u_bank_3``
+     - 0, 140, 280, 420 (width 128, channels 12)
+     - 70.72 to 218.72
+   * - spine
+     - 0 to 548
+     - 58.72 to 70.72
+   * - ``u_merge``
+     - under banks 1 and 2, 160 wide
+     - 4 to 58.72
+   * - front end
+     - west of the merge
+     - south band
+   * - AXI slave and reset synchronizers
+     - east of the merge
+     - south band
+
+The four table macros of a bank fill its north 90 um as two facing pairs (a
+mirrored macro, a logic column and an unmirrored one), and the three bitmap
+macros sit along its south edge facing the control logic. The bank's pins are
+on its south edge. The merge has its bank-side pins on its north edge and
+the port pins on its south edge. Macros lie flush with the partition edge
+where rows would otherwise be too short for taps.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ports
+     - pins
+     - place
+   * - west
+     - ``cmd_``, ``rsp_``
+     - 228
+     - 10 to 70 um from the south-west corner, M4 and M6
+   * - north
+     - ``axil_``
+     - 112
+     - over the channel between banks 2 and 3, M5 and M7
+   * - south
+     - ``cpy_``, ``fcmp_``
+     - 164
+     - under the merge, M5 and M7
+   * - east
+     - clocks, resets, ``scan_en``, ``test_mode``, scan chains
+     - 30
+     - at the spine's height, M4 and M6
+
+The north channel is 12 um wide, which gives 62 places on the 0.192 um
+period on each of M5 and M7, 124 for 112 pins.
+
+Revision B
+~~~~~~~~~~
+
+Revision B gives a strip one fifteenth of the merge height along the south
+edge to the flash decoder tile. With the merge 54.72 um tall (19 x 2.88 um)
+the strip is 3.648 um, 19 periods of 0.192 um, which is the common period of
+the M4 (0.048 um) and M6 (0.064 um) tracks. Partition origins and the pins of
+the kept edges lie on multiples of 0.192 um. Revision B's coordinates are
+revision A's less 3.648 um in y, so every west, north and east pin keeps its
+track and its place on the chip, and none of them lies in the strip. South
+pins keep their order on the new edge. The banks are reused unchanged, the
+merge is implemented again in its 51.072 um outline, and the top is placed
+and routed again.
+
+Timing budgets
+~~~~~~~~~~~~~~
+
+The port budgets are the share of the cycle that our logic may use, so the
+outside delay is the period less the budget, counted from the mean clock
+arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - budget inside (ps)
+     - outside delay (ps)
+   * - west
+     - 480
+     - 586.7
+   * - north (``axi_clk``)
+     - 1,000
+     - 1,133.3
+   * - south
+     - 430
+     - 636.7
+   * - east, scan shift
+     - half the period
+     - 533.3 (``func``), 5,000 (``shift``)
+
+The update retire loop runs from a table macro's clock to its own ``wd_in``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps at SS
+   * - macro clock to ``rd_out``, 218 ps with the 10% typical-view derate
+     - 240
+   * - AND-OR insert and local wire
+     - 45
+   * - ``wd_in`` setup, 50 ps derated
+     - 55
+   * - setup uncertainty
+     - 32
+   * - total, of 1,067
+     - 372
+
+The two long spine paths (front end to bank 3, bank 3 to the response
+register) are about 540 um each. The estimate below uses about 0.5 ps/um for
+a repeated M6 or M7 wire at SS, and is checked by placed timing of the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - ps at SS
+   * - clock to output of the source register
+     - 55
+   * - logic (dispatch decision, or the four-to-one lane selection)
+     - 200
+   * - 540 um of repeated wire
+     - 270
+   * - setup and uncertainty
+     - 60
+   * - total, of 1,067
+     - 585
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Insertion delay is at most 600 ps to every flip-flop and SRAM clock pin,
+through the partitions, and skew at most 100 ps over the core domain. We plan
+about 230 ps inside a partition, from its clock pin to its sinks, and up to
+320 ps in the top from ``core_clk`` to a partition's clock pin, which leaves
+50 ps of margin. The top balances its own registers against the partitions'
+sinks, so they also arrive at about 550 ps. SRAM clock pins are taken off the
+macro tree and placed on the register tree.
+
+Power
+~~~~~
+
+Static IR drop is at most 3% of the supply per rail, shared as 1% inside a
+partition and 2% in the top, because the drops add. Partitions have rails on
+M1 and M2 and straps on M5 and M6, with their power pins on M6. The top adds
+M7, M8 and M9 straps, which join the partitions' M6 pins. Bumps sit on a 50 um
+pitch for each rail, and each bump feeds the M9 straps under its 16 um pad as
+a set of points. The macro powers are 3.0 mW per 256x128, 1.5 mW per 128x64
+and 2.0 mW per 256x64 macro, 62.5 mW in all.

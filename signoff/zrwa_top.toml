@@ -1,0 +1,11 @@
+include = "signoff/zrwa_top.limits.toml"
+name = "zrwa_top-$revision"
+design = "design.json"
+
+[vars]
+revision = "a"
+
+[files]
+synth = "build/zrwa_top-$revision/synth/synth.v"
+odb = "build/zrwa_top-$revision/final/final.odb"
+gds = "build/zrwa_top-$revision/final/final.gds"
