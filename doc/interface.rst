@@ -348,7 +348,7 @@ Requests that meet on one resource
    * - UPDATE with no free slot in the bank
      - every sector of the bank is then staged. The UPDATE is answered OK with the sector's present slot and the new write tag, and that slot stays allocated
    * - UPDATE of a zone that is flushing
-     - BUSY, no state change. A zone flushes from the accept of its FLUSH to its FLUSH_DONE
+     - BUSY, no state change. A zone is flushing from its FLUSH, in command order, until its cleanup has finished. The FLUSH_DONE follows the cleanup, so an UPDATE or FLUSH of the zone sent after the completion and before the FLUSH_DONE arrives may be answered either way
    * - FLUSH of a zone that is flushing
      - BUSY, no state change
    * - FLUSH with eight flushes open

@@ -198,13 +198,15 @@ response leaves, the register loads whatever has arrived for the next
 command, so a stream of single-word LOOKUPs leaves at one a cycle.
 
 A FLUSH_DONE from the merge waits in the top until the response register is
-free between two responses, and until no FLUSH of the same zone is in the
-command order queue, so it never leaves before its own accept. It then takes
-the response register for one response.
+free between two responses, and until no FLUSH with the same zone and tag is
+in the command order queue, so it never leaves before its own accept. It then
+takes the response register for one response, ahead of the next command.
 
-The top counts open flushes. A FLUSH is dispatched to its bank only with
-fewer than eight open, and the count falls when the bank answers BUSY or when
-the FLUSH_DONE leaves.
+The top counts open flushes, and ``STATUS`` shows that count. It rises when
+a FLUSH is dispatched, so a FLUSH is dispatched to its bank only with fewer
+than eight open, counting FLUSHes still on their way to a BUSY answer. It
+falls one cycle after a bank answers a FLUSH with BUSY and one cycle after a
+FLUSH_DONE leaves.
 
 Bank partition
 ~~~~~~~~~~~~~~

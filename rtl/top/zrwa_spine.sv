@@ -1,0 +1,98 @@
+// Spine between the banks and the merge partition
+//
+// Flush starts from the four banks reach the merge through a round-robin
+// selection, combinational in both directions. Walk and cleanup requests go
+// to the bank that zone[1:0] names. The walk data buses, zero when idle, are
+// ORed and registered once before the merge.
+module zrwa_spine (
+  input  logic         clk,
+  input  logic         rst_n,
+
+  input  logic [3:0]   bank_fls_valid,
+  output logic [3:0]   bank_fls_ready,
+  input  logic [27:0]  bank_fls_zone,
+  input  logic [63:0]  bank_fls_tag,
+  output logic         fls_valid,
+  input  logic         fls_ready,
+  output logic [8:0]   fls_zone,
+  output logic [15:0]  fls_tag,
+
+  input  logic         wlk_valid,
+  output logic         wlk_ready,
+  input  logic [1:0]   wlk_bank,
+  output logic [3:0]   bank_wlk_valid,
+  input  logic [3:0]   bank_wlk_ready,
+  input  logic [3:0]   bank_wlk_rvalid,
+  input  logic [767:0] bank_wlk_rdata,
+  output logic         wlk_rvalid,
+  output logic [191:0] wlk_rdata,
+
+  input  logic         cln_valid,
+  output logic         cln_ready,
+  input  logic [1:0]   cln_bank,
+  output logic [3:0]   bank_cln_valid,
+  input  logic [3:0]   bank_cln_ready
+);
+
+  logic [1:0]   last_grant;
+  logic [1:0]   selected;
+  logic [3:0]   grant;
+  logic [191:0] walk_bus;
+
+  // Flush start, round robin from the bank after the last one served
+  always_comb begin
+    selected = last_grant;
+    for (int step = 4; step >= 1; step--) begin
+      if (bank_fls_valid[2'(last_grant + 2'(step))]) begin
+        selected = 2'(last_grant + 2'(step));
+      end
+    end
+    grant = 4'b0000;
+    grant[selected] = 1'b1;
+  end
+
+  assign fls_valid = |bank_fls_valid;
+  assign bank_fls_ready = grant & bank_fls_valid & {4{fls_ready}};
+  assign fls_zone = {bank_fls_zone[7*selected +: 7], selected};
+  assign fls_tag = bank_fls_tag[16*selected +: 16];
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      last_grant <= 2'd3;
+    end else if (fls_valid && fls_ready) begin
+      last_grant <= selected;
+    end
+  end
+
+  // Walk and cleanup requests by zone[1:0]
+  always_comb begin
+    for (int bank = 0; bank < 4; bank++) begin
+      bank_wlk_valid[bank] = wlk_valid && wlk_bank == 2'(bank);
+      bank_cln_valid[bank] = cln_valid && cln_bank == 2'(bank);
+    end
+  end
+
+  assign wlk_ready = bank_wlk_ready[wlk_bank];
+  assign cln_ready = bank_cln_ready[cln_bank];
+
+  // Walk data
+  always_comb begin
+    walk_bus = 192'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      walk_bus = walk_bus | bank_wlk_rdata[192*bank +: 192];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      wlk_rvalid <= 1'b0;
+    end else begin
+      wlk_rvalid <= |bank_wlk_rvalid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wlk_rdata <= walk_bus;
+  end
+
+endmodule
