@@ -5,3 +5,10 @@ design = "designs/zrwa_bank.json"
 synth = "build/zrwa_bank/synth/synth.v"
 odb = "build/zrwa_bank/final/final.odb"
 gds = "build/zrwa_bank/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]

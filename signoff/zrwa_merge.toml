@@ -9,3 +9,6 @@ revision = "a"
 synth = "build/zrwa_merge-$revision/synth/synth.v"
 odb = "build/zrwa_merge-$revision/final/final.odb"
 gds = "build/zrwa_merge-$revision/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x64"

@@ -9,3 +9,13 @@ revision = "a"
 synth = "build/zrwa_top-$revision/synth/synth.v"
 odb = "build/zrwa_top-$revision/final/final.odb"
 gds = "build/zrwa_top-$revision/final/final.gds"
+
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/fakeregfile_128x64.sv"]
+
+[[macro]]
+name = "fakeram_256x64"
