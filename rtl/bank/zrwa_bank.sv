@@ -131,6 +131,7 @@ module zrwa_bank
   logic [3:0][5:0]        lane_sector;
   logic [3:0]             lane_hit;
   logic [3:0][14:0]       lane_entry;
+  logic                   insert_fields;
   logic                   insert;
   logic [6:0]             insert_zone;
   logic [5:0]             insert_sector;
@@ -166,6 +167,7 @@ module zrwa_bank
     .lane_sector           (lane_sector),
     .lane_hit              (lane_hit),
     .lane_entry            (lane_entry),
+    .insert_fields         (insert_fields),
     .insert                (insert),
     .insert_zone           (insert_zone),
     .insert_sector         (insert_sector),
@@ -273,6 +275,7 @@ module zrwa_bank
     .lane_entry      (lane_entry),
     .inflight_full   (inflight_full),
     .inflight_empty  (inflight_empty),
+    .insert_fields   (insert_fields),
     .insert          (insert),
     .insert_zone     (insert_zone),
     .insert_sector   (insert_sector),

@@ -65,7 +65,7 @@ module zrwa_bank_cleanup (
     end
   end
 
-  // A retirement may release eight slots, so it starts only with room for them
+  // The zero write may release eight slots, so the read waits for room
   assign table_request = (state == WORDS) & (word_mask != 8'b0) & ~write_half & release_low;
   assign table_key = {zone, word};
 

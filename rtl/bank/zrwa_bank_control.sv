@@ -1,12 +1,11 @@
 // Lookup, update and flush control of the bank
 //
-// The request at the head of the queue is served in order. A LOOKUP takes one
-// table read for each word that its lanes name, and its lanes search the
-// in-flight table in the read cycle. An UPDATE takes a slot from the prefetch
-// queue and enters the in-flight table, or with no free slot at all rereads
-// its own entry and enters it in place. A FLUSH marks its zone and starts the
-// merge. Every result reaches the result register two edges after its request
-// is taken.
+// The request at the head of the queue is served in order, and every result
+// reaches the result register two edges after its request is taken. A LOOKUP
+// takes one table read for each word that its lanes name, and its lanes search
+// the in-flight table in the read cycle. An UPDATE takes a prefetched slot, or
+// with no free slot at all rereads its own entry and enters it in place, and a
+// FLUSH marks its zone and starts the merge.
 module zrwa_bank_control
   import zrwa_pkg::*;
 (
@@ -31,6 +30,7 @@ module zrwa_bank_control
   input  logic [3:0][14:0]  lane_entry,
   input  logic              inflight_full,
   input  logic              inflight_empty,
+  output logic              insert_fields,
   output logic              insert,
   output logic [6:0]        insert_zone,
   output logic [5:0]        insert_sector,
@@ -233,6 +233,7 @@ module zrwa_bank_control
   // In-flight entry, from the head or one cycle later in place
   always_comb begin
     if (stage_valid && stage_in_place) begin
+      insert_fields = 1'b1;
       insert = 1'b1;
       insert_zone = stage_zone;
       insert_sector = stage_sector;
@@ -240,6 +241,8 @@ module zrwa_bank_control
       insert_in_place = 1'b1;
       insert_wtag = stage_wtag;
     end else begin
+      // Fields go in before the flushing check is known
+      insert_fields = active & is_update & prefetch_valid & ~inflight_full;
       insert = prefetch_take;
       insert_zone = lane_zone[0];
       insert_sector = lane_sector[0];

@@ -2,11 +2,10 @@
 //
 // Accepted updates wait here until the drain writes them into the table. An
 // age matrix orders the entries, a pair matrix records which entries share a
-// table word, and a flag marks an entry once a newer one names its sector. The
-// lookup search, the oldest entry and the newest entry of each sector in a
-// drained word are then each one AND-OR level over the entries. A superseded
-// entry whose slot must be released stays behind as a release entry until the
-// allocator takes the slot.
+// table word, and a flag marks an entry once a newer one names its sector, so
+// the lookup search, the oldest entry and the newest entry of each sector in a
+// drained word are each one AND-OR level over the entries. A superseded entry
+// whose slot must be released stays behind until the allocator takes the slot.
 module zrwa_bank_inflight #(
   parameter int DEPTH = 16
 ) (
@@ -20,7 +19,9 @@ module zrwa_bank_inflight #(
   output logic [3:0]               lane_hit,
   output logic [3:0][14:0]         lane_entry,
 
-  // New entry, linked against lane 0
+  // New entry, linked against lane 0. The fields may be written for an update
+  // that is then answered BUSY, so only insert makes the entry valid.
+  input  logic                     insert_fields,
   input  logic                     insert,
   input  logic [6:0]               insert_zone,
   input  logic [5:0]               insert_sector,
@@ -111,7 +112,7 @@ module zrwa_bank_inflight #(
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       target_valid <= 1'b0;
-    end else if (insert) begin
+    end else if (insert_fields) begin
       target_valid <= |other_free;
     end else if (!target_valid) begin
       target_valid <= |first_free;
@@ -119,7 +120,7 @@ module zrwa_bank_inflight #(
   end
 
   always_ff @(posedge clk) begin
-    if (insert) begin
+    if (insert_fields) begin
       target <= other_free;
     end else if (!target_valid) begin
       target <= first_free;
@@ -129,7 +130,7 @@ module zrwa_bank_inflight #(
   assign full = ~target_valid;
   assign empty = ~|occupied;
 
-  assign write_onehot = insert ? target : '0;
+  assign write_onehot = insert_fields ? target : '0;
 
   // Lookup search
   always_comb begin
@@ -167,7 +168,7 @@ module zrwa_bank_inflight #(
       releasing <= '0;
     end else begin
       for (int e = 0; e < DEPTH; e++) begin
-        if (write_onehot[e]) begin
+        if (insert && target[e]) begin
           pending[e] <= 1'b1;
         end else if (retire && retire_match[e]) begin
           pending[e] <= 1'b0;
