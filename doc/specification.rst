@@ -252,7 +252,9 @@ zero it waits until the in-flight table and the release path are empty. Every
 slot is then named by a table entry, so every sector of the bank is staged.
 The update then reads its table word, enters the in-flight table with the
 sector's present slot, marked *in place*, and is answered with that slot and
-its own write tag.
+its own write tag. The free count is checked again once the in-flight table
+and the release path are empty, and a slot that reaches the prefetch queue in
+the meantime sends the update down the normal path.
 
 *FLUSH.* A zone that is flushing gets BUSY. Otherwise the bank marks the zone
 flushing, answers OK, and passes the zone and tag to the merge through its
@@ -280,9 +282,15 @@ column beside its pins. All matched entries retire together. In the same cycle
 both sector-valid bitmaps get the written sectors' bits set by one masked
 write of the zone's row. The old slots that the write overwrites go to the
 free queue, except where the newest entry is in place, and so do the slots of
-superseded entries that are not in place. A retirement starts only when the
-release path is empty, because it can release up to one slot for each entry
-it retires.
+superseded entries that are not in place. The release path holds a release word of eight slot registers, loaded in
+the write cycle of a drain or cleanup, and a one-slot free-queue head that
+moves on every cycle. A superseded entry keeps its in-flight place until its
+slot has moved on. A drain or cleanup read is granted only when the release
+word holds at most one slot, so it is empty by the write, which keeps back
+to back retirements at one update every two cycles.
+
+``bank_ready`` rises 256 edges after the first edge at which the bank
+samples its reset input high.
 
 *Cleanup.* On a cleanup request from the merge the bank refuses a zone that is
 not flushing. Otherwise it reads the zone's row of the sector-valid bitmap and

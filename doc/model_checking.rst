@@ -1,0 +1,389 @@
+Model checking of the ordering rules
+====================================
+
+The bank and the merge keep slots, table entries and flushes consistent
+through a set of ordering rules. An update sits in the in-flight table
+before it reaches the table, a slot passes through the allocator, the
+prefetch queue and the free queue, and a flush walks the zone, waits for
+the flash path and cleans up. We check these rules with two small Murphi
+models before the RTL is written. ``make model`` runs both. For each model
+it translates the file with ``rumur``, compiles the verifier with
+``cc -O2 -mcx16 -pthread``, runs it with two threads and a limit of 300 s,
+and fails on any error, on a time-out and on a log without the closing
+verdict. The target is defined in ``model/murphi/Makefile.inc``, for the
+top-level Makefile to include (``make -f model/murphi/Makefile.inc model``
+runs it on its own). The generated files and logs go to
+``build/model/``.
+
+Both models stay at the smallest size at which requests collide. Idle
+fields (empty queue entries, registers of an idle unit, the slot of an
+invalid entry) are undefined, so that they do not multiply the states.
+
+Message model
+-------------
+
+``model/murphi/messages.m`` has one rule for each step of an agent, and
+the agents talk only through channels.
+
+.. list-table::
+   :header-rows: 1
+
+   * - agent
+     - state
+     - channels it receives
+   * - host and front end
+     - command order queue, open-flush count, FLUSH_DONE holding register
+     - bank results, FLUSH_DONE
+   * - bank
+     - flushing flags, table entries, in-flight table with age order, free slots and free count, cleanup
+     - bank requests, walk reads, cleanup requests
+   * - merge
+     - flush table entries with their states, walk, descriptor queue
+     - flush start, walk data, cleanup done
+   * - flash path
+     - for each zone: idle, receiving, or owing a completion, and the slots it was given
+     - descriptors
+
+A delivery that the receiver does not expect fires an error: a result with
+no command waiting for it or of the wrong kind, a walk read of a zone that
+is not flushing, walk data with no walk running, a cleanup request while
+one runs or for a zone that is not flushing, a cleanup done for a flush
+that is not cleaning, a flush start with the flush table full, and the last
+descriptor of a flush that is not sending. The flash path can send a
+completion for any zone at any time. The merge must take it exactly when
+the flash path owes one, and it must drop every early, duplicate or
+unknown completion.
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - banks, zones of the bank
+     - 4, 128
+     - 1, 2
+   * - table words of a zone, sectors of a word
+     - 8, 8
+     - 2, 1
+   * - slots of the bank
+     - 8,192 (one for each sector)
+     - 4 (one for each sector)
+   * - in-flight table
+     - ``INFLIGHT_DEPTH``, 8 to 24
+     - 2
+   * - flush table and open-flush limit
+     - 8
+     - 2
+   * - commands outstanding at the top, bank request queue
+     - 16, 4
+     - 1, 1
+   * - descriptor queue
+     - 256
+     - 2
+
+The model checks these properties:
+
+* Slot ownership. A slot is never named by two sectors, and a free slot is
+  named by no table entry, no in-flight entry, no queued descriptor or
+  walk data, and no descriptor that the flash path holds until its
+  completion. The free count equals the number of free slots, and every
+  slot is free or named.
+* Data. A LOOKUP returns the newest accepted UPDATE of its sector. The
+  descriptors of a flush name exactly the staged sectors of the zone, each
+  with its newest slot.
+* Order. A FLUSH_DONE leaves only after the accept response of its FLUSH.
+  Responses leave from the head of the command order queue, so their order
+  is kept by construction.
+* Deadlock. Once the host sends no more commands, every command is
+  answered and every flush reaches FLUSH_DONE, provided the flash path
+  answers. This is a Rumur ``liveness`` property over a host that can stop
+  at any step.
+
+The model leaves out the other three banks, the round-robin of flush
+starts and the interleaving of walks between banks, the lanes of a LOOKUP
+(one sector per LOOKUP), write tags, error responses, resets and the AXI
+slave. Every bank step is atomic, so the cycle timing of the bank is left
+to the pipeline model. A run with two commands outstanding at the top
+explored 6,752,808 states without error, but it took 321 s, so
+``make model`` runs the smaller size.
+
+Bank pipeline model
+-------------------
+
+``model/murphi/bank_pipeline.m`` has one rule for each ``core_clk``
+cycle. The rule reads the registers as they stand at the start of the
+cycle and computes the next value of every register. The front end may
+load one request a cycle into the request register, and the flash path may
+complete one owed flush a cycle. The model contains:
+
+* the in-flight table with its age order, lookups that search it in the
+  cycle of their read, and the drain with its read cycle (match vector and
+  newest entry of each sector registered) and write cycle (macro read data
+  with the fields inserted, sector-valid bitmap set in the same cycle)
+* the table port with the priority list of the specification (section
+  Bank partition, Table port) and the four wait counters
+* the allocator (row read, lowest free bit, masked set write), the prefetch
+  queue, the free queue with its direct path to the prefetch queue and its
+  path back into the slot bitmap, and the free count
+* the UPDATE with its stalls, the BUSY answer for a flushing zone, and the
+  in-place UPDATE when the free count is zero
+* the walk (bitmap copy row, then the table word through the table port),
+  and the cleanup (sector-valid row, word read, zero write with release,
+  bitmap clear)
+
+.. list-table:: Sizes
+   :header-rows: 1
+
+   * - item
+     - design
+     - model
+   * - zones, table words of a zone, sectors of a word
+     - 128, 8, 8
+     - 2, 1, 2 (zone 1 uses only sector 0)
+   * - slots, slot bitmap
+     - 8,192, 128 rows of 64
+     - 3, 2 rows of 2 (the fourth bit stands for a slot that does not exist and is set from reset)
+   * - in-flight table, half-full threshold
+     - ``INFLIGHT_DEPTH``, half of it
+     - 3, 2
+   * - prefetch queue, free queue
+     - 8, not given
+     - 2, 3
+   * - wait counter limit
+     - 32
+     - 2
+   * - bank request queue
+     - 4
+     - 1
+
+The front end sends one of these requests, or none, in each cycle: UPDATE
+of each of the three sectors, LOOKUP of zone 0 sector 1, LOOKUP of sector 0
+in both words (two reads), and FLUSH of either zone. The write tag is 1
+for an in-place UPDATE and 0 otherwise, which is all a lookup needs to tell
+the in-place entry from the table entry it replaces.
+
+The model checks the properties of the message model at this level, and
+these as well:
+
+* Every slot is in exactly one place: free in the slot bitmap, in the
+  prefetch queue, in the free queue, or named by a table or in-flight entry
+  (no slot lost). The free count equals the number of free slots.
+* The allocator never takes a slot whose bit is set, the free queue never
+  overflows, and each bitmap write port takes at most one write a cycle.
+* A drain or cleanup write uses the read data of the same word from the
+  cycle before.
+* The wait counter of a requester that waits never goes past the limit
+  plus 8 (32 + 8 = 40 cycles in the design). At this size the worst wait
+  is 5 cycles: a run with a bound of 4 fails and one with 5 passes.
+* The in-place UPDATE finds its sector staged, and the walk row and word
+  match the staged sectors.
+* Deadlock. A second rule, enabled in every state that is not idle, runs
+  cycles with no new request and with the flash path answering at once,
+  and fails unless the bank is idle within 40 cycles. The worst case at
+  this size is 16 cycles. Rumur's ``liveness`` check is not used here
+  because its proof pass is far too slow at this state count.
+
+The model leaves out the result register and everything past it in the
+top, the descriptor queue and ``cpy_data`` (the walk data is checked
+directly), FLUSH_DONE (the flush ends at cleanup done), early and
+duplicate completions (they are in the message model), multi-word zones,
+resets and the memory clear after reset. Before the cut to three sectors,
+a configuration with four sectors, two in-flight entries and one prefetch
+slot explored 9,141,411 states without error in 718 s.
+
+Results
+-------
+
+.. list-table:: Last run of ``make model`` (two threads)
+   :header-rows: 1
+
+   * - model
+     - states
+     - rules fired
+     - time
+     - result
+   * - message model
+     - 697,430
+     - 4,244,113
+     - 27 s
+     - no error
+   * - bank pipeline model
+     - 714,208
+     - 7,426,257
+     - 45 s
+     - no error
+
+The two runs took 80 s in all and at most 170 MB of memory.
+
+Each model has been seen to fail on deliberately broken copies, which were
+kept only under ``build/model``:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - broken copy
+     - error
+     - trace
+   * - message model: the merge takes a completion for any flush of its zone that has not started cleanup
+     - completion taken that the flash path did not owe
+     - FLUSH of zone 1 accepted, flush start, completion of zone 1 before the walk (4 steps). Without that check, the walk's own assertion fires when the walk data arrives for a flush that is no longer walking.
+   * - message model: cleanup releases a word's slots one step before the zero write
+     - free slot named by a table or in-flight entry
+     - UPDATE of zone 1 sector 0, FLUSH of zone 1, drain, walk of the row and one word, descriptor, completion, cleanup releases the slot while the table still names it (18 steps)
+   * - message model: FLUSH_DONE does not wait for the accept of its FLUSH
+     - FLUSH_DONE before the accept of its FLUSH
+     - FLUSH of empty zone 1 whose accept response is not taken, walk, count-0 descriptor, completion, cleanup, FLUSH_DONE leaves first (14 steps)
+   * - message model: a walk read is served while in-flight entries name the zone
+     - flush misses a staged sector
+     - UPDATE of zone 1 sector 0, UPDATE of zone 0 sector 0, FLUSH of zone 1, the walk reads the row before the drain (15 steps)
+   * - message model: the merge never sends FLUSH_DONE
+     - liveness failed
+     - the proof pass ends with states from which no quiescent state is reachable
+   * - pipeline model: the allocator leaves the bit clear and the drain write sets it
+     - slot free and held, or held twice
+     - UPDATE of zone 0 sector 0, then no request. The allocator sweeps back to row 0 before the drain write and queues slot 0 a second time while the table names it
+   * - pipeline model: cleanup releases the word's slots in its read cycle
+     - slot free and held, or held twice
+     - FLUSH of empty zone 1, UPDATE of zone 0 sector 1, LOOKUP of sector 0 in both words, FLUSH of zone 0, completions of zone 1 and zone 0, then the cleanup read of zone 0 releases the slot that the table still names (12 cycles)
+   * - pipeline model: the UPDATE chooses the in-place path once, on first seeing a free count of zero
+     - UPDATE in place of a sector that is not staged
+     - UPDATE of zone 0 sector 0, LOOKUP, UPDATE of zone 1 sector 0, FLUSH of zone 1, UPDATE of zone 0 sector 0 again (the last free slot), UPDATE of zone 0 sector 1. The retirement of the rewrite frees a slot, but the UPDATE goes in place on its unstaged sector
+   * - pipeline model: a waiting lookup may take the cycle after a drain read
+     - drain write without the read data of its word
+     - FLUSH of empty zone 0, UPDATE of zone 1 sector 0, completion of zone 0, LOOKUP of zone 0 sector 1, then no request. The lookup read takes the cycle after the drain read, and the drain write then finds the lookup's data
+   * - pipeline model: deadlock bound of 15 cycles
+     - bank does not drain once requests stop
+     - shows that the bounded deadlock check can fail
+
+Findings on the specification
+-----------------------------
+
+*The flushing window ends before FLUSH_DONE.* The specification (section
+Bank partition, Cleanup) clears the flushing flag when the cleanup ends.
+The FLUSH_DONE then still has to pass the merge and wait in the top for a
+free response register. The interface document (section Requests that
+meet on one resource) says that a zone flushes from the accept of its
+FLUSH to its FLUSH_DONE, and that an UPDATE of a flushing zone gets BUSY.
+The message model gives this trace on the specified design: FLUSH of empty
+zone 1, the host takes the accept, the host sends UPDATE of zone 1 sector
+0, the walk gives one descriptor with count 0, the flash path completes,
+the cleanup ends, and the UPDATE is then answered OK before the FLUSH_DONE
+leaves. A LOOKUP after that FLUSH_DONE returns the new entry, not zero. A
+FLUSH of the zone sent in the same window is accepted in the same way. The
+smallest fix is in the interface document: a zone flushes from the accept
+of its FLUSH until its cleanup ends, which is before its FLUSH_DONE leaves,
+so an UPDATE or FLUSH of the zone sent before the FLUSH_DONE may be
+accepted, and a LOOKUP after the FLUSH_DONE returns zero entries only if no
+UPDATE of the zone was accepted after the FLUSH accept. The model runs with
+that reading.
+
+*The in-place decision must be taken when the in-flight table is empty.*
+The specification (section Bank partition, UPDATE) says that with a free
+count of zero the UPDATE waits until the in-flight table and the release
+path are empty, and that every slot is then named by a table entry. That
+holds only if the count is still zero at that point, because the
+retirements during the wait can release superseded and overwritten slots.
+An RTL that chooses the in-place path when it first sees the zero count
+answers an unstaged sector with a stale slot (the latched in-place trace
+above). The text should say that the UPDATE checks the free count again
+once the in-flight table and the release path are empty, goes in place
+only if it is still zero, and otherwise takes a slot as usual. Both models
+check it that way.
+
+*Cleanup releases have no stall.* A retirement starts only when the release
+path is empty. A cleanup releases up to eight slots in each zero write,
+and a write can follow every second cycle, while the free queue passes at
+most one slot a cycle. The specification gives neither a free queue depth
+nor a cleanup stall, so a zone with all 64 sectors staged would overflow
+any queue shorter than about 50 entries. The models cannot show this,
+because their words have at most two sectors and the free queue is three
+entries deep. The smallest fix is to let a cleanup read start only when
+the release path is empty, as for a retirement, and to make the free queue
+at least ``max(INFLIGHT_DEPTH, 8)`` entries deep.
+
+*FLUSH_DONE has no bound on its wait.* The top places a FLUSH_DONE only
+when the response register is free between two responses and no FLUSH of
+its zone is in the command order queue. A stream of single-word LOOKUPs,
+which leave at one a cycle, or a repeated FLUSH of the same zone keeps it
+waiting for as long as the stream lasts. This is not checked, because both
+models let the host stop. The top needs a rule that gives a waiting
+FLUSH_DONE the response register within a stated number of cycles.
+
+Decisions not stated in the specification
+-----------------------------------------
+
+These are the choices made when writing the models. Each one should be
+stated in the specification or changed there.
+
+* The free queue is as deep as the in-flight table. It feeds the prefetch
+  queue while that has room and the slot bitmap otherwise. When the
+  allocator's set write uses the slot bitmap's write port in a cycle, a
+  head slot that must go back to the bitmap waits one cycle.
+* The allocator reads a row only when the free queue is empty at the start
+  of the cycle and the prefetch queue has room for the slot of that read.
+  It reads at most one row a cycle and takes one free bit from it. The row
+  pointer advances on each read, and the read returns the row as it stood
+  at the start of the cycle. With a single row, a read in the cycle of the
+  set write would see the old row and hand out the same slot twice, so the
+  model needs at least two rows. The design has 128.
+* The drain takes its match vector in the read cycle. An entry that enters
+  in the read or write cycle is left for a later retirement. Matched
+  entries leave the in-flight table at the end of the write cycle, so a
+  walk read of that zone is still held off in the write cycle.
+* An UPDATE sees the in-flight table as it stood at the start of the
+  cycle, so an entry freed by a retirement can be reused from the next
+  cycle. An in-place UPDATE enters the in-flight table in the cycle after
+  its table read, with the slot from the read data.
+* A wait counter clears in any cycle in which its requester does not
+  request the port. Only the drain read (free queue not empty) and the
+  in-place read can stop requesting without being served. A walk word read
+  requests the port only after the bitmap copy row was served, which
+  happens once no in-flight entry names the zone.
+* The cleanup clears both bitmap rows and the flushing flag in the cycle of
+  its last zero write. For a zone with no valid bit, it does so in the
+  first cycle without a drain write, because both use the bitmap write
+  port.
+* A completion is matched in the step in which the flash path sends it.
+  The only event that could change its match during its cycle in the input
+  register is the flash path taking that zone's last descriptor, and a
+  completion sent in that cycle already breaks the flash path's rule of
+  reading every slot first.
+* A cleanup refusal never happens in either model. The models treat it as
+  an error.
+
+Bench cases
+-----------
+
+Each counterexample and each broken copy above becomes a testbench case.
+Every case checks that no two sectors ever share a slot, that every LOOKUP
+returns the newest accepted UPDATE, and that every FLUSH gets one accept
+and one FLUSH_DONE.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - case
+     - sequence and expected outcome
+   * - ``flush_window_update``
+     - FLUSH of an empty zone, take its accept, send UPDATE of that zone sector 0 at once, return the completion right after the count-0 descriptor. The UPDATE is answered OK or BUSY. If OK, its response may leave before the FLUSH_DONE, and a LOOKUP after the FLUSH_DONE returns the UPDATE's entry. Repeat with a second FLUSH of the zone in place of the UPDATE.
+   * - ``inplace_after_release``
+     - In one bank, stage all sectors but one (8,191 UPDATEs), rewrite one staged sector so that it takes the last free slot, then at once UPDATE the one unstaged sector. The last UPDATE must get a fresh slot (the one released by the rewrite's retirement), and a LOOKUP of it returns that slot.
+   * - ``inplace_full_bank``
+     - Stage every sector of a bank, then UPDATE a staged sector with a new write tag. It is answered with its present slot and the new tag, and a LOOKUP at once after it returns the new tag.
+   * - ``cleanup_lookup_reuse``
+     - UPDATE zone 1 sector 0, FLUSH zone 1, complete it, and during the cleanup send LOOKUPs of zone 1 sector 0 mixed with UPDATEs of zone 0 that reuse released slots. Each LOOKUP of zone 1 returns the old entry or zero, never a slot given to zone 0.
+   * - ``completion_early_duplicate_unknown``
+     - FLUSH of a zone with staged sectors, hold ``cpy_ready`` low and send a completion for the zone, then one for a zone with no flush, then let the descriptors go and send the real completion and a second one. Three completions are counted as errors and dropped, and the flush ends with one FLUSH_DONE after the real completion.
+   * - ``flush_done_after_accept``
+     - FLUSH of an empty zone with ``rsp_ready`` held low after the command is accepted, and a prompt completion. When ``rsp_ready`` rises, the accept leaves before the FLUSH_DONE.
+   * - ``update_then_flush``
+     - UPDATE zone 1 sector 0 and UPDATE zone 0 sector 0, then FLUSH zone 1 at once, with LOOKUPs holding the table port. The descriptors of zone 1 name the slot of the first UPDATE.
+   * - ``allocator_sweep``
+     - UPDATE of one sector, then sustained LOOKUPs and UPDATEs of other sectors near a full bank. No slot is ever given to two sectors.
+   * - ``drain_write_after_read``
+     - UPDATE of one zone followed at once by LOOKUPs of another word of the same bank, every cycle. Each LOOKUP of the updated sector returns the UPDATE's entry, and the UPDATE's old slot is released once.
+   * - ``port_wait_bound``
+     - A LOOKUP every cycle to one bank with UPDATEs and a FLUSH of that bank mixed in. Every UPDATE is answered and the FLUSH reaches FLUSH_DONE, and no walk or cleanup read waits more than 40 cycles for the table port.
