@@ -1,0 +1,105 @@
+# Implementation flow, one target a stage, each leaving its database
+
+LEVEL ?= zrwa_bank
+REVISION ?= a
+FLOW_THREADS ?= 6
+
+# ABC's delay goal in ps: the period less uncertainty, register overhead and
+# room for the wires that synthesis does not see
+ABC_DELAY ?= 750
+
+include flow/levels.mk
+
+# Builds: build/zrwa_bank, build/zrwa_merge-a, build/zrwa_top-b and so on
+design_of = $(if $(filter zrwa_bank,$(1)),$(1),$(1)-$(2))
+level_of = $(firstword $(subst -, ,$(1)))
+revision_of = $(or $(word 2,$(subst -, ,$(1))),a)
+DESIGN := $(call design_of,$(LEVEL),$(REVISION))
+
+RTL_zrwa_bank = $(wildcard rtl/common/*.sv rtl/bank/*.sv)
+RTL_zrwa_merge = $(wildcard rtl/common/*.sv rtl/merge/*.sv)
+RTL_zrwa_top = $(wildcard rtl/common/*.sv rtl/top/*.sv)
+PARTITION_RTL = $(wildcard rtl/common/*.sv rtl/bank/*.sv rtl/merge/*.sv)
+
+# The top's views of its partitions, from the same revision's merge
+blocks_of = $(if $(filter zrwa_top,$(call level_of,$(1))),build/zrwa_bank/abstract/zrwa_bank \
+  build/zrwa_merge-$(call revision_of,$(1))/abstract/zrwa_merge)
+
+# Settings handed to every tool of one build
+flow_env = LEVEL=$(call level_of,$(1)) REVISION=$(call revision_of,$(1)) DESIGN=$(1) \
+  THREADS=$(FLOW_THREADS) DIE="$($(1).die)" LAYERS="$($(1).layers)" DENSITY=$($(1).density) \
+  BLOCKS="$(call blocks_of,$(1))" CORNERS="ss" SYNTH=build/$(1)/synth/synth.v \
+  SDC=constraints/$(call level_of,$(1)).func.sdc
+
+.PHONY: synth floorplan place timing abstract picture check-floorplan check-floorplan-faults
+synth: build/$(DESIGN)/synth/synth.v
+floorplan: build/$(DESIGN)/floorplan/floorplan.odb
+place: build/$(DESIGN)/place/place.odb
+timing: build/$(DESIGN)/place/timing.rpt
+abstract: build/$(DESIGN)/abstract/$(LEVEL).lef
+
+.SECONDEXPANSION:
+
+# Synthesis. Revision B uses revision A's netlist.
+build/%/synth/synth.v: $$(or $$(RTL_FILES),$$(RTL_$$(call level_of,$$*))) $$(if $$(filter zrwa_top,$$(call level_of,$$*)),$$(PARTITION_RTL)) \
+    flow/synth.tcl
+	mkdir -p $(@D)
+	$(call flow_env,$*) OUT=$(@D) ABC_DELAY=$(ABC_DELAY) RTL_FILES="$(or $(RTL_FILES),$(RTL_$(call level_of,$*)))" \
+	  PARTITION_FILES="$(PARTITION_RTL)" \
+	  yosys -c flow/synth.tcl -q -l $(@D)/synth.log
+build/%-b/synth/synth.v: build/%-a/synth/synth.v
+	mkdir -p $(@D)
+	cp $(<D)/synth.v $(<D)/reset_sync.txt $(<D)/synth_stat.txt $(@D)/
+
+# Floorplan: outline, macros, pins, taps, power grid, scan flip-flops
+build/%/floorplan/floorplan.odb: build/%/synth/synth.v flow/floorplan.tcl flow/floorplan_$$(call level_of,$$*).tcl \
+    flow/kit.tcl flow/levels.mk flow/pdn.tcl flow/bumps.tcl flow/scan_swap.tcl constraints/$$(call level_of,$$*).func.sdc \
+    $$(addsuffix .lef,$$(call blocks_of,$$*))
+	mkdir -p $(@D)
+	$(call flow_env,$*) OUT=$(@D) openroad -no_splash -exit -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null
+
+# Placement: global placement, scan chains, repair, detailed placement
+build/%/place/place.odb: build/%/floorplan/floorplan.odb flow/place.tcl flow/scan_stitch.tcl flow/levels.mk
+	mkdir -p $(@D)
+	$(call flow_env,$*) OUT=$(@D) openroad -no_splash -exit -log $(@D)/place.log flow/place.tcl > /dev/null
+
+# Placed timing at SS, with cell counts, utilization and flavour shares. It
+# fails on an unconstrained endpoint, an unconnected supply or a constraint
+# that names nothing.
+build/%/place/timing.rpt: build/%/place/place.odb flow/report.tcl
+	$(call flow_env,$*) OUT=$(@D) STAGE=place openroad -no_splash -exit -log $(@D)/report.log flow/report.tcl > /dev/null
+	! grep -E 'WARNING STA-[0-9]+\] .* not found' $(@D)/report.log
+	cat $(@D)/summary.txt
+
+# Partition views for the top: abstract LEF and a Liberty model for each
+# corner, one session a corner
+VIEW_CORNERS ?= ss
+abstract_recipe = mkdir -p $(@D) && for corner in $(VIEW_CORNERS); do \
+  $(call flow_env,$(1)) CORNERS=$$corner OUT=$(@D) STAGE=place \
+  openroad -no_splash -exit -log $(@D)/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; done
+build/zrwa_bank/abstract/zrwa_bank.lef: build/zrwa_bank/place/place.odb flow/abstract.tcl
+	$(call abstract_recipe,zrwa_bank)
+build/zrwa_merge-%/abstract/zrwa_merge.lef: build/zrwa_merge-%/place/place.odb flow/abstract.tcl
+	$(call abstract_recipe,zrwa_merge-$*)
+
+# Layout picture of the placed design
+picture: build/$(DESIGN)/place/place.png
+build/%/place/place.png: build/%/place/place.odb flow/picture.py
+	openroad -python -exit flow/picture.py $< $@ 1600 > /dev/null
+
+# Floorplan and scan targets of the placed design
+check-floorplan: build/$(DESIGN)/place/place.odb
+	openroad -python -exit flow/check_floorplan.py $(DESIGN) $< flow/levels.mk build/$(DESIGN)/synth/reset_sync.txt
+
+# The same check on a copy of the placed bank with planted faults, which it
+# must fail, each fault by its own item
+check-floorplan-faults: build/zrwa_bank/place/place.odb
+	mkdir -p build/flow/faults
+	DB=$< OUT=build/flow/faults openroad -no_splash -exit -log build/flow/faults/plant.log \
+	  tests/cases/floorplan_faults.tcl > /dev/null
+	if openroad -python -exit flow/check_floorplan.py zrwa_bank build/flow/faults/faults.odb flow/levels.mk \
+	    build/zrwa_bank/synth/reset_sync.txt > build/flow/faults/check.log 2>&1; then \
+	  echo "check_floorplan passed a bank with planted faults"; exit 1; fi
+	for item in 'FAIL orientation' 'FAIL keep-out' 'FAIL south pins' 'FAIL scan chain' 'FAIL grid VDD'; do \
+	  grep -q "^$$item" build/flow/faults/check.log || { echo "not caught: $$item"; exit 1; }; done
+	grep -E '^FAIL|passed' build/flow/faults/check.log

@@ -1,0 +1,23 @@
+# Outlines (um), signal routing layers and placement density of every build.
+# Partition origins in the top and their outlines stay on the 0.192 um period.
+
+zrwa_bank.die = 124.032 142.080
+zrwa_bank.layers = M2 M6
+zrwa_bank.density = 0.60
+
+zrwa_merge-a.die = 86.784 54.720
+zrwa_merge-a.layers = M2 M6
+zrwa_merge-a.density = 0.60
+
+# Revision B: the merge loses the 3.648 um strip
+zrwa_merge-b.die = 86.784 51.072
+zrwa_merge-b.layers = M2 M6
+zrwa_merge-b.density = 0.60
+
+zrwa_top-a.die = 531.840 212.736
+zrwa_top-a.layers = M2 M7
+zrwa_top-a.density = 0.50
+
+zrwa_top-b.die = 531.840 209.088
+zrwa_top-b.layers = M2 M7
+zrwa_top-b.density = 0.50

@@ -1,0 +1,32 @@
+# Placement: global placement, scan chains, repair, detailed placement
+source flow/kit.tcl
+read_db build/$::env(DESIGN)/floorplan/floorplan.odb
+design_settings
+read_sdc $::env(SDC)
+
+lassign $::env(LAYERS) bottom top
+set_routing_layers -signal $bottom-$top
+
+# Global placement, timing-driven, with the pins where the floorplan put them
+global_placement -skip_io -density $::env(DENSITY) -timing_driven -routability_driven
+
+# Scan chains by location, then the scan flip-flops' inputs are all driven
+source flow/scan_stitch.tcl
+
+# Port buffers, slew, capacitance and fanout repair, then setup repair with
+# the placed wires
+estimate_parasitics -placement
+buffer_ports -inputs -outputs
+repair_design
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Legal rows. At the top, repair can leave a buffer over a partition, up to
+# half a bank's width from the nearest row.
+detailed_placement -max_displacement {1200 300}
+optimize_mirroring
+check_placement -verbose
+
+# Supplies of the cells that repair added
+global_connect
+
+write_db $::env(OUT)/place.odb
