@@ -2,19 +2,41 @@
 SHELL := /bin/bash
 .DEFAULT_GOAL := test
 
-THREADS ?= 8
-SIGNOFF_CONFIGS := signoff/zrwa_bank.toml signoff/zrwa_merge.toml signoff/zrwa_top.toml
+THREADS ?= 12
+LEVEL_THREADS := $(shell echo $$(( $(THREADS) / 3 > 0 ? $(THREADS) / 3 : 1 )))
 
--include flow/flow.mk
+include flow/flow.mk
 -include model/murphi/Makefile.inc
 
-# Bench, design description and lock at every level
-.PHONY: bench
-bench:
-	@for config in $(SIGNOFF_CONFIGS); do \
-	  name=$$(basename $$config .toml); \
-	  signoff run $$config --only lock,design,bench -j $(THREADS) --out build/signoff/$$name.bench || exit 1; \
-	done
+# Bench, mutants and design description at every level, the three side by side
+FUNCTION_CHECKS ?= lock,design,bench,mutants
+.PHONY: function
+function:
+	mkdir -p build/signoff
+	pids=""; \
+	for config in zrwa_bank zrwa_merge zrwa_top; do \
+	  signoff run signoff/$$config.toml --only $(FUNCTION_CHECKS) -j $(LEVEL_THREADS) \
+	    --out build/signoff/$$config.function > build/signoff/$$config.function.log 2>&1 & \
+	  pids="$$pids $$!"; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	for config in zrwa_bank zrwa_merge zrwa_top; do \
+	  echo "== $$config"; grep -E '^(PASS|FAIL|ERROR|OPEN|N/A)|^SIGNOFF|fail |error ' build/signoff/$$config.function.log; \
+	done; \
+	exit $$status
+
+# Constraints and taps on the placed bank and on the synthesized merge and top
+.PHONY: early
+early: build/zrwa_bank/place/place.odb build/zrwa_merge-a/synth/synth.v build/zrwa_top-a/synth/synth.v
+	signoff run signoff/zrwa_bank.toml --early build/zrwa_bank/place/place.odb -j $(THREADS) --out build/signoff/zrwa_bank.early
+	signoff run signoff/zrwa_merge.toml --early build/zrwa_merge-a/synth/synth.v -j $(THREADS) --out build/signoff/zrwa_merge.early
+	signoff run signoff/zrwa_top.toml --early build/zrwa_top-a/synth/synth.v -j $(THREADS) --out build/signoff/zrwa_top.early
+
+# The main partition through placement, with its placed timing and floorplan checks
+.PHONY: bank-placed
+bank-placed:
+	$(MAKE) timing check-floorplan LEVEL=zrwa_bank
+	$(MAKE) check-floorplan-faults
 
 .PHONY: test
-test: bench
+test: function bank-placed early

@@ -267,7 +267,7 @@ served by one read. Lanes in one bank and different words are served one word
 after another. With LOOKUPs whose four lanes fall in four banks, the block
 answers one LOOKUP per cycle, four lookups per cycle overall. A bank accepts
 one UPDATE every two cycles as long as its outstanding updates fit its
-in-flight table (16 entries).
+in-flight table (24 entries).
 
 Copy descriptors
 ----------------

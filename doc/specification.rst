@@ -618,20 +618,29 @@ Memories and areas
      - 2
      - 1,404.5
 
+The in-flight depth was set from the first synthesis. At a depth of 16 the
+trial placement gave 16,204 cells in a bank, 5,856 in the merge and 16,038 in
+the top (taps left out), 86,700 in all. At 24 a bank has 20,607 cells and the
+total is about 104,800, which is the nearest to the planned 118,000 that the
+allowed range reaches, so ``INFLIGHT_DEPTH`` is 24.
+
 A bank holds 6,460.8 um2 of macros. In the plan's 128 x 148 um outline
 (18,944 um2) the starting utilization of 52% leaves 3,390 um2 for standard
 cells, which is 22,000 cells at an average of 0.154 um2. The merge holds
 1,404.5 um2 of macros, and its 160 x 54.72 um outline (8,755 um2) at 50%
 leaves 2,973 um2, about 19,000 cells. Revision B keeps the same cells in a
-160 x 51.072 um outline (8,171.5 um2), which gives 53.6%. The outlines are
-set from the synthesized netlists at RTL freeze.
+160 x 51.072 um outline (8,171.5 um2), which gives 53.6%. The outlines are set from the placed netlists at the starting
+utilization: a bank is 128.256 x 147.648 um and the merge 86.784 x 54.72 um
+(51.072 um in revision B), because the merge's netlist is a quarter of its
+estimate. The die is then 548.736 x 218.304 um (214.656 um in revision B).
 
 Die and floorplan
 ~~~~~~~~~~~~~~~~~
 
-The die is 548 x 218.72 um (2.51:1). From north to south it holds the bank
-row (148 um), the spine (12 um), and the south band (54.72 um of merge and a
-4 um channel under it for the south port buffers):
+The plan's die is 548 x 218.72 um (2.51:1), and the placed one 548.736 x
+218.304 um. From north to south it holds the bank row, the spine (11.904 um),
+and the south band (54.72 um of merge and a 4.032 um channel under it for the
+south port buffers). The plan's regions:
 
 .. list-table::
    :header-rows: 1

@@ -1,7 +1,7 @@
 # Outlines (um), signal routing layers and placement density of every build.
 # Partition origins in the top and their outlines stay on the 0.192 um period.
 
-zrwa_bank.die = 124.032 142.080
+zrwa_bank.die = 128.256 147.648
 zrwa_bank.layers = M2 M6
 zrwa_bank.density = 0.60
 
@@ -14,10 +14,10 @@ zrwa_merge-b.die = 86.784 51.072
 zrwa_merge-b.layers = M2 M6
 zrwa_merge-b.density = 0.60
 
-zrwa_top-a.die = 531.840 212.736
+zrwa_top-a.die = 548.736 218.304
 zrwa_top-a.layers = M2 M7
 zrwa_top-a.density = 0.50
 
-zrwa_top-b.die = 531.840 209.088
+zrwa_top-b.die = 548.736 214.656
 zrwa_top-b.layers = M2 M7
 zrwa_top-b.density = 0.50

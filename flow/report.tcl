@@ -64,6 +64,30 @@ sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -no_output_delay -loops \
   -generated_clocks
 set constraint_problems [string trim [sta::redirect_string_end]]
+
+# The first stages of the reset synchronizers are bounded only by the
+# set_max_delay on the reset pins, which check_setup does not count as a
+# constraint. Every other unconstrained endpoint stops the flow.
+set endpoints {}
+set others {}
+foreach line [split $constraint_problems "\n"] {
+  set line [string trim $line]
+  if {[regexp {^Warning: There are [0-9]+ unconstrained endpoints\.$} $line]} {
+    continue
+  }
+  if {[regexp {^u_(core|axi)_reset_sync\.stage_first\S*/D$} $line]} {
+    continue
+  }
+  if {[regexp {^\S+/\S+$} $line] || [regexp {^[A-Za-z_\[\]0-9.$]+$} $line]} {
+    lappend endpoints $line
+  } elseif {$line ne ""} {
+    lappend others $line
+  }
+}
+set constraint_problems [string trim [join [concat $others $endpoints] "\n"]]
+if {$endpoints ne ""} {
+  set constraint_problems "unconstrained endpoints:\n$constraint_problems"
+}
 set out [open $report a]
 puts $out "\nConstraint check\n[expr {$constraint_problems eq "" ? "clean" : $constraint_problems}]"
 close $out

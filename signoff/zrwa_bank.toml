@@ -6,9 +6,57 @@ synth = "build/zrwa_bank/synth/synth.v"
 odb = "build/zrwa_bank/final/final.odb"
 gds = "build/zrwa_bank/final/final.gds"
 
+[[mode]]
+name = "func"
+sdc = ["constraints/zrwa_bank.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/zrwa_bank.shift.sdc"]
+
 [[macro]]
 name = "fakeram_256x128"
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.sv"]
+
+# Only the top-level bench uses it, which tests the bank where it stands
+[[macro]]
+name = "fakeram_256x64"
+
+# Partition budgets: 300 ps of the cycle inside the bank, the rest for the
+# spine paths of the top (the specification, section Timing budgets)
+[[timing.port]]
+name = "core_rst_n"
+modes = ["func"]
+input_ns = [0.0, 0.6167]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "fls_ready"
+modes = ["func"]
+input_ns = [0.0, 0.6667]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.7667]
+output_ns = [0.0, 0.7667]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 7.5]
+output_ns = [0.0, 7.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+against = "mean"

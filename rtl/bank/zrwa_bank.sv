@@ -9,7 +9,7 @@
 module zrwa_bank
   import zrwa_pkg::*;
 #(
-  parameter int INFLIGHT_DEPTH = 16
+  parameter int INFLIGHT_DEPTH = 24
 ) (
   input  logic         core_clk,
   input  logic         core_rst_n,

@@ -51,7 +51,8 @@ module zrwa_axi_slave
 );
 
   localparam logic [31:0] ID_VALUE = 32'h5A52_5741;
-  localparam int INFLIGHT_DEPTH = 16;
+  // Equal to zrwa_bank's INFLIGHT_DEPTH, which the top cannot see
+  localparam int INFLIGHT_DEPTH = 24;
   localparam logic [31:0] CONFIG_VALUE = {16'h0000, 4'(FLUSH_ENTRIES), 4'(BANKS), 8'(INFLIGHT_DEPTH)};
   localparam logic [1:0] RESP_OKAY = 2'b00;
   localparam logic [1:0] RESP_SLVERR = 2'b10;

@@ -40,7 +40,9 @@ module zrwa_return_queue
   logic [WIDTH-1:0] result;
   logic [WIDTH-1:0] source;
 
-  assign result = {res_status, res_last, res_lane_mask, res_entries};
+  // A bank answers only OK or BUSY, and its timing view has no arc to the
+  // constant upper status bit, so it is not stored
+  assign result = {1'b0, res_status[0], res_last, res_lane_mask, res_entries};
 
   // Storage, one clock gate per entry
   for (genvar index = 0; index < DEPTH; index++) begin : g_entry

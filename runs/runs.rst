@@ -1,0 +1,73 @@
+Runs
+====
+
+One row for each build of each run that decided something. Timing is at SS
+with 5% OCV, the 10% macro derate and 32 ps setup uncertainty, at placement
+with ideal clocks. No run has reached global routing yet, so overflow and DRC
+counts do not exist.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - build
+     - stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - hold (ps)
+     - overflow
+     - DRC
+     - cells
+     - utilization
+   * - trial-placement
+     - ``zrwa_bank`` (depth 16)
+     - placement
+     - -3.2
+     - -3.2
+     - 14.2
+     - not run
+     - not run
+     - 16,204
+     - 51.8%
+   * - trial-placement
+     - ``zrwa_bank`` (depth 24)
+     - placement
+     - -0.8
+     - -0.9
+     - 13.8
+     - not run
+     - not run
+     - 20,607
+     - 52.1%
+   * - trial-placement
+     - ``zrwa_merge-a``
+     - placement
+     - -4.4
+     - -4.4
+     - 12.7
+     - not run
+     - not run
+     - 5,856
+     - 50.3%
+   * - trial-placement
+     - ``zrwa_merge-b``
+     - placement
+     - -7.2
+     - -7.2
+     - 12.3
+     - not run
+     - not run
+     - 5,849
+     - 53.8%
+   * - trial-placement
+     - ``zrwa_top-a`` (depth 24 views)
+     - placement
+     - -127.7
+     - -1,239.7
+     - 37.2
+     - not run
+     - not run
+     - 15,533
+     - 70.4% (partitions counted as macros)
+
+The record of the run is in the trial placement record.
