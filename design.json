@@ -105,6 +105,12 @@
     },
     {
       "name": "fakeram_256x64"
+    },
+    {
+      "name": "zrwa_bank"
+    },
+    {
+      "name": "zrwa_merge"
     }
   ],
   "platform": "asap7",
