@@ -43,10 +43,9 @@ set merge_inputs [get_ports {wlk_valid wlk_word_read wlk_zone[*] wlk_word[*] cln
 set_input_delay {*}$core -max 766.7 $merge_inputs
 set_input_delay {*}$core -min 0 $merge_inputs
 
-# Flush start ready, 400 ps inside, because it takes part in the same
-# cycle's request decision. The merge registers it, so the top keeps 334 ps
-# for its round-robin selection.
-set_input_delay {*}$core -max 666.7 [get_ports fls_ready]
+# Flush start ready, 300 ps inside like the other ports: it loads only the
+# flush-start register
+set_input_delay {*}$core -max 766.7 [get_ports fls_ready]
 set_input_delay {*}$core -min 0 [get_ports fls_ready]
 
 # Flush starts, walk read data and cleanup answers to the merge

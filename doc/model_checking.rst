@@ -188,7 +188,9 @@ The model leaves out the result register and everything past it in the
 top, the descriptor queue and ``cpy_data`` (the walk data is checked
 directly), FLUSH_DONE (the flush ends at cleanup done), early and
 duplicate completions (they are in the message model), multi-word zones,
-resets and the memory clear after reset. Before the cut to three sectors,
+resets and the memory clear after reset. It also takes a FLUSH in the cycle
+in which it reaches the head, while the bank waits until its flush-start
+register is empty, so the bank's FLUSH can only come later than the model's. Before the cut to three sectors,
 a configuration with four sectors, two in-flight entries and one prefetch
 slot explored 9,141,411 states without error in 718 s.
 

@@ -55,6 +55,14 @@ address. ``fakeregfile_128x64`` has a read port and a write port with a bit
 mask. A read and a write of one row in the same cycle return the old row,
 and the RTL never depends on that case.
 
+A clock gate's clock pin sits about 150 ps earlier in the tree than the
+flip-flops it gates, so its enable has that much less of the cycle. No gate
+enable depends on a partition port. The bank's request queue therefore
+clocks the entry at its write pointer in every cycle in which the head is
+busy and the entries are not full, and moves the pointer on a push. The
+top's response data register sits behind a gate of its own, so that
+``rsp_ready`` drives that gate's enable rather than a hundred load enables.
+
 Clocks and modes
 ----------------
 
@@ -258,7 +266,10 @@ the meantime sends the update down the normal path.
 
 *FLUSH.* A zone that is flushing gets BUSY. Otherwise the bank marks the zone
 flushing, answers OK, and passes the zone and tag to the merge through its
-flush-start port.
+flush-start port. A FLUSH waits at the head while the flush-start register
+still holds the last one, so ``fls_ready`` loads only that register and gets
+the bank's usual 300 ps budget; two FLUSHes to one bank start two cycles
+apart at the most.
 
 *Allocator.* The prefetch queue holds up to 8 free slots. Slots released by
 retirements and cleanups enter the free queue. A slot at the head of the free
@@ -587,6 +598,12 @@ partitions' chains to its own ports:
 The RTL declares the scan ports of every level and ties its scan outputs
 low. The flow replaces the flip-flops with scan flip-flops and stitches the
 chains by placement.
+
+At the top, the partitions' chain inputs and outputs pass through an AND
+with ``scan_en``. In functional mode the east scan pins then reach no
+partition flip-flop, which the partitions' timing views could not otherwise
+show (their scan-input arcs do not depend on ``scan_en``), and the scan
+outputs stay low.
 
 Sizes and budgets
 -----------------

@@ -215,8 +215,34 @@ check("plain flip-flops", not unexpected,
       f"{len(plain_flops) - len(unexpected)} synchronizer stages" +
       (f", {len(unexpected)} others, first {unexpected[:3]}" if unexpected else ""))
 
+def from_scan_enable(net):
+    """Whether a net carries scan_en, through buffers."""
+    for _ in range(50):
+        if any(bterm.getName() == "scan_en" for bterm in net.getBTerms()):
+            return True
+        driver = driver_of(net)
+        if driver is None or not re.match(r"^(BUF|HB)", driver.getInst().getMaster().getName()):
+            return False
+        net = driver.getInst().findITerm("A").getNet()
+        if net is None:
+            return False
+    return False
+
+
+def scan_gate_output(inst, pin):
+    """The output of an AND gate that passes a chain while scan_en is high."""
+    if not re.match(r"^AND2", inst.getMaster().getName()):
+        return None
+    others = [iterm for iterm in inst.getITerms()
+              if iterm.isInputSignal() and iterm.getMTerm().getName() != pin]
+    if len(others) != 1 or others[0].getNet() is None or not from_scan_enable(others[0].getNet()):
+        return None
+    return inst.findITerm("Y")
+
+
 def successors(net, chain):
-    """Scan inputs and the scan output port behind a net, through buffers."""
+    """Scan inputs and the scan output port behind a net, through buffers
+    and scan_en gates."""
     found = []
     nets = [net]
     while nets:
@@ -233,6 +259,10 @@ def successors(net, chain):
             elif iterm.isInputSignal() and re.match(r"^(BUF|HB)", inst.getMaster().getName()):
                 output = inst.findITerm("Y")
                 if output and output.getNet():
+                    nets.append(output.getNet())
+            elif iterm.isInputSignal() and scan_gate_output(inst, pin) is not None:
+                output = scan_gate_output(inst, pin)
+                if output.getNet():
                     nets.append(output.getNet())
     return found
 

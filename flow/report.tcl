@@ -111,6 +111,11 @@ puts [read [open $summary]]
 if {$constraint_problems ne ""} {
   error "check_setup: $constraint_problems"
 }
+# The top's grid has no pins: the bumps feed its M9 straps
+set grid_args {}
+if {$::env(LEVEL) eq "zrwa_top"} {
+  set grid_args -dont_require_terminals
+}
 foreach net {VDD VSS} {
-  check_power_grid -net $net
+  check_power_grid -net $net {*}$grid_args
 }

@@ -144,27 +144,16 @@ if {$::env(LEVEL) ne "zrwa_top"} {
   stitch scan_chain_0 [port_net scan_in\[0\]] [column_order $domain(core_clk)] scan_out\[0\]
   stitch scan_chain_1 [port_net scan_in\[1\]] [column_order $domain(axi_clk)] scan_out\[1\]
 
-  # The partitions' chains, straight between the chip's scan ports
+  # The partitions' chains come from the netlist, through the scan_en gates
+  # between the chip's scan ports and the partitions
   set first 2
   foreach partition {u_bank_0 u_bank_1 u_bank_2 u_bank_3 u_merge} {
     set inst [$block findInst $partition]
     foreach chain {0 1} {
       set port [expr {$first + $chain}]
-      set input [$inst findITerm scan_in\[$chain\]]
-      set old [$input getNet]
-      $input disconnect
-      if {$old ne "NULL"} {
-        remove_dangling $old
+      if {[[$inst findITerm scan_in\[$chain\]] getNet] eq "NULL" || [[$inst findITerm scan_out\[$chain\]] getNet] eq "NULL"} {
+        error "$partition chain $chain is not connected"
       }
-      $input connect [port_net scan_in\[$port\]]
-      set output [net_of [$inst findITerm scan_out\[$chain\]] ${partition}_scan_out_$chain]
-      set bterm [$block findBTerm scan_out\[$port\]]
-      set old [$bterm getNet]
-      $bterm disconnect
-      if {$old ne "NULL" && $old ne $output} {
-        remove_dangling $old
-      }
-      $bterm connect $output
       puts "scan chain $port: $partition chain $chain"
     }
     incr first 2

@@ -36,14 +36,6 @@ load_ff = 10
 against = "mean"
 
 [[timing.port]]
-name = "fls_ready"
-modes = ["func"]
-input_ns = [0.0, 0.6667]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 10
-against = "mean"
-
-[[timing.port]]
 name = "*"
 modes = ["func"]
 input_ns = [0.0, 0.7667]

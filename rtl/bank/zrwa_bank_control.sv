@@ -171,7 +171,9 @@ module zrwa_bank_control
                         & ~write_half;
   assign update_in_place = is_update & in_place_armed & ~prefetch_valid;
   assign flush_busy = is_flush & zone_flushing;
-  assign flush_ok = is_flush & ~zone_flushing & (~fls_valid | fls_ready);
+  // A FLUSH starts only with the flush-start register empty, so fls_ready
+  // reaches no more than that register
+  assign flush_ok = is_flush & ~zone_flushing & ~fls_valid;
 
   assign lookup_request = active & (is_lookup | update_in_place);
   assign lookup_key = is_lookup ? word_key : lane_key[0];

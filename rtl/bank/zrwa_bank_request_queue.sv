@@ -2,7 +2,11 @@
 //
 // The head is a register of its own, so the control reads the request it
 // serves straight from flip-flops. A request written into an empty queue goes
-// to the head at once, and otherwise waits in the entries behind it.
+// to the head at once, and otherwise waits in the entries behind it. The
+// clock gates take no port in their enables, because a gate's clock pin
+// is early in the tree: the entry at the write pointer loads every cycle while
+// the head is busy and the entries are not full, and the pointer moves on a
+// push.
 module zrwa_bank_request_queue #(
   parameter int WIDTH = 76
 ) (
@@ -64,7 +68,7 @@ module zrwa_bank_request_queue #(
 
     zrwa_clock_gate u_gate (
       .clk         (clk),
-      .enable      (push_to_entries & write_pointer[i]),
+      .enable      (head_valid & ~occupancy[2] & write_pointer[i]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
@@ -86,7 +90,7 @@ module zrwa_bank_request_queue #(
   // Head register
   zrwa_clock_gate u_head_gate (
     .clk         (clk),
-    .enable      (from_entries | push_to_head),
+    .enable      (head_load),
     .test_enable (scan_en),
     .gated_clk   (head_clk)
   );

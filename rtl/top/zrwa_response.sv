@@ -13,6 +13,7 @@ module zrwa_response
   input  logic         clk,
   input  logic         rst_n,
   input  logic         port_rst_n,
+  input  logic         scan_en,
 
   output logic         rsp_valid,
   input  logic         rsp_ready,
@@ -52,6 +53,8 @@ module zrwa_response
 );
 
   logic        response_enable;
+  logic        data_enable;
+  logic        data_clk;
   logic        response_active;
   logic [3:0]  response_done;
   logic [3:0]  response_opcode;
@@ -177,15 +180,24 @@ module zrwa_response
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (response_enable) begin
-      if (load_flush_done) begin
-        rsp_data <= flush_done_response;
-        response_opcode <= OP_FLUSH;
-      end else if (load_command) begin
-        rsp_data <= command_response;
-        response_opcode <= entry_opcode;
-      end
+  // The data behind one clock gate, so that rsp_ready drives the gate's
+  // enable and not the load enables of a hundred flip-flops
+  assign data_enable = response_enable & (load_flush_done | load_command);
+
+  zrwa_clock_gate u_data_gate (
+    .clk         (clk),
+    .enable      (data_enable),
+    .test_enable (scan_en),
+    .gated_clk   (data_clk)
+  );
+
+  always_ff @(posedge data_clk) begin
+    if (load_flush_done) begin
+      rsp_data <= flush_done_response;
+      response_opcode <= OP_FLUSH;
+    end else begin
+      rsp_data <= command_response;
+      response_opcode <= entry_opcode;
     end
   end
 

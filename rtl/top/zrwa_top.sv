@@ -143,6 +143,7 @@ module zrwa_top
   logic [8:0]   cmp_error_zone;
   logic         cmp_taken;
   logic [1:0]   merge_scan_out;
+  logic [9:0]   partition_scan_in;
   /* verilator lint_off UNUSEDSIGNAL */
   // STATUS shows the top's own count of open flushes, which also decides BUSY
   logic [3:0]   merge_open_flushes;
@@ -289,6 +290,7 @@ module zrwa_top
     .clk                (core_clk),
     .rst_n              (core_reset_n),
     .port_rst_n         (core_port_rst_n),
+    .scan_en            (scan_en),
     .rsp_valid          (rsp_valid),
     .rsp_ready          (rsp_ready),
     .rsp_data           (rsp_data),
@@ -438,7 +440,7 @@ module zrwa_top
     .core_rst_n    (core_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[3:2]),
+    .scan_in       (partition_scan_in[1:0]),
     .scan_out      (bank_scan_out[1:0]),
     .bank_ready    (bank_ready[0]),
     .req_valid     (req_valid[0]),
@@ -476,7 +478,7 @@ module zrwa_top
     .core_rst_n    (core_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[5:4]),
+    .scan_in       (partition_scan_in[3:2]),
     .scan_out      (bank_scan_out[3:2]),
     .bank_ready    (bank_ready[1]),
     .req_valid     (req_valid[1]),
@@ -514,7 +516,7 @@ module zrwa_top
     .core_rst_n    (core_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[7:6]),
+    .scan_in       (partition_scan_in[5:4]),
     .scan_out      (bank_scan_out[5:4]),
     .bank_ready    (bank_ready[2]),
     .req_valid     (req_valid[2]),
@@ -552,7 +554,7 @@ module zrwa_top
     .core_rst_n    (core_reset_n),
     .scan_en       (scan_en),
     .test_mode     (test_mode),
-    .scan_in       (scan_in[9:8]),
+    .scan_in       (partition_scan_in[7:6]),
     .scan_out      (bank_scan_out[7:6]),
     .bank_ready    (bank_ready[3]),
     .req_valid     (req_valid[3]),
@@ -590,7 +592,7 @@ module zrwa_top
     .core_rst_n     (core_reset_n),
     .scan_en        (scan_en),
     .test_mode      (test_mode),
-    .scan_in        (scan_in[11:10]),
+    .scan_in        (partition_scan_in[9:8]),
     .scan_out       (merge_scan_out),
     .banks_ready    (banks_ready),
     .fls_valid      (fls_valid),
@@ -626,7 +628,11 @@ module zrwa_top
     .open_flushes   (merge_open_flushes)
   );
 
-  // Scan chains of the partitions. Bits 1:0 are the top's own, which the flow stitches.
-  assign scan_out = {merge_scan_out, bank_scan_out, 2'b00};
+  // Scan chains of the partitions. Bits 1:0 are the top's own, which the
+  // flow stitches. The partitions' chain data pass only while scan_en is
+  // high, so in functional mode no path joins the east scan pins to the
+  // partitions' scan flip-flops, and the scan outputs stay low.
+  assign partition_scan_in = scan_in[11:2] & {10{scan_en}};
+  assign scan_out = {({merge_scan_out, bank_scan_out} & {10{scan_en}}), 2'b00};
 
 endmodule
