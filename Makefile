@@ -40,3 +40,21 @@ bank-placed:
 
 .PHONY: test
 test: function bank-placed early
+
+# Sign-off: every level of revision A from the checkout to GDS, the partitions'
+# views, the full signoff run of each level (partitions first), then the
+# project's own checks on the result
+SIGNOFF_LEVELS := zrwa_bank zrwa_merge-a zrwa_top-a
+.PHONY: signoff signoff-layouts signoff-runs
+signoff-layouts:
+	$(MAKE) gds abstract LEVEL=zrwa_bank
+	$(MAKE) gds abstract LEVEL=zrwa_merge REVISION=a
+	$(MAKE) gds LEVEL=zrwa_top REVISION=a
+signoff-runs: signoff-layouts
+	status=0; \
+	for config in zrwa_bank zrwa_merge zrwa_top; do \
+	  signoff run signoff/$$config.toml -j $(THREADS) > build/signoff/$$config.log 2>&1 || status=1; \
+	  tail -3 build/signoff/$$config.log; \
+	done; \
+	exit $$status
+signoff: signoff-runs

@@ -3,12 +3,20 @@ source flow/kit.tcl
 set stage $::env(STAGE)
 read_db build/$::env(DESIGN)/$stage/$stage.odb
 design_settings
+if {$stage ne "place"} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(SDC)
 
 # The model must not count the SDC's port driver into its arcs, because the
 # top drives the pins with its own cells
 set_drive 0 [all_inputs]
-estimate_parasitics -placement
+if {$stage eq "place"} {
+  estimate_parasitics -placement
+} else {
+  set_propagated_clock [all_clocks]
+  read_spef build/$::env(DESIGN)/$stage/$stage.spef
+}
 
 # With several corners loaded, every model would take the slow corner's
 # clock to output, so make runs this once for each corner

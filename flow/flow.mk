@@ -31,11 +31,16 @@ flow_env = LEVEL=$(call level_of,$(1)) REVISION=$(call revision_of,$(1)) DESIGN=
   BLOCKS="$(call blocks_of,$(1))" CORNERS="ss" SYNTH=build/$(1)/synth/synth.v \
   SDC=constraints/$(call level_of,$(1)).func.sdc
 
-.PHONY: synth floorplan place timing abstract picture check-floorplan check-floorplan-faults
+.PHONY: synth floorplan place timing cts grt route final gds abstract picture check-floorplan check-floorplan-faults
 synth: build/$(DESIGN)/synth/synth.v
 floorplan: build/$(DESIGN)/floorplan/floorplan.odb
 place: build/$(DESIGN)/place/place.odb
 timing: build/$(DESIGN)/place/timing.rpt
+cts: build/$(DESIGN)/cts/cts.odb
+grt: build/$(DESIGN)/grt/grt.odb
+route: build/$(DESIGN)/route/route.odb
+final: build/$(DESIGN)/final/final.odb
+gds: build/$(DESIGN)/final/final.gds
 abstract: build/$(DESIGN)/abstract/$(LEVEL).lef
 
 .SECONDEXPANSION:
@@ -63,6 +68,35 @@ build/%/place/place.odb: build/%/floorplan/floorplan.odb flow/place.tcl flow/sca
 	mkdir -p $(@D)
 	$(call flow_env,$*) OUT=$(@D) openroad -no_splash -exit -log $(@D)/place.log flow/place.tcl > /dev/null
 
+# Clock tree, global and detailed routing, and the final database, repaired
+# and timed at the slow and fast corners together
+ROUTE_CORNERS ?= ss ff
+define stage_recipe
+mkdir -p $(@D)
+$(call flow_env,$(1)) CORNERS="$(ROUTE_CORNERS)" OUT=$(@D) openroad -no_splash -exit -log $(@D)/$(2).log flow/$(2).tcl > /dev/null
+endef
+build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl
+	$(call stage_recipe,$*,cts)
+build/%/grt/grt.odb: build/%/cts/cts.odb flow/grt.tcl
+	$(call stage_recipe,$*,grt)
+build/%/route/route.odb: build/%/grt/grt.odb flow/route.tcl
+	$(call stage_recipe,$*,route)
+build/%/final/final.odb: build/%/route/route.odb flow/final.tcl
+	$(call stage_recipe,$*,final)
+
+# GDS: the kit's cells, and at the top the partitions' own GDS
+KIT = $(FLOW_HOME)/platforms/asap7
+KIT_LEFS = $(KIT)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(foreach macro,fakeram_256x128 fakeregfile_128x64 fakeram_256x64,$(KIT)/lef/$(macro).lef)
+KIT_GDS = $(foreach vt,L R SL,$(KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+partition_gds = $(if $(filter zrwa_top,$(call level_of,$(1))),build/zrwa_bank/final/final.gds \
+  build/zrwa_merge-$(call revision_of,$(1))/final/final.gds)
+build/%/final/final.gds: build/%/final/final.odb flow/gds.py $$(call partition_gds,$$*)
+	klayout -zz -rd tech=$(KIT)/KLayout/asap7.lyt \
+	  -rd lefs="$(KIT_LEFS) $(addsuffix .lef,$(call blocks_of,$*))" \
+	  -rd gds="$(call partition_gds,$*) $(KIT_GDS)" -rd in_def=$(<D)/final.def -rd top=$(call level_of,$*) \
+	  -rd out=$@ -r flow/gds.py > $(@D)/gds.log 2>&1 || { tail $(@D)/gds.log; exit 1; }
+
 # Placed timing at SS, with cell counts, utilization and flavour shares. It
 # fails on an unconstrained endpoint, an unconnected supply or a constraint
 # that names nothing.
@@ -72,14 +106,16 @@ build/%/place/timing.rpt: build/%/place/place.odb flow/report.tcl
 	cat $(@D)/summary.txt
 
 # Partition views for the top: abstract LEF and a Liberty model for each
-# corner, one session a corner
-VIEW_CORNERS ?= ss
+# corner, one session a corner, from the final database (or an earlier
+# stage's, for a first look at the top)
+ABSTRACT_STAGE ?= final
+VIEW_CORNERS ?= ss tt ff
 abstract_recipe = mkdir -p $(@D) && for corner in $(VIEW_CORNERS); do \
-  $(call flow_env,$(1)) CORNERS=$$corner OUT=$(@D) STAGE=place \
+  $(call flow_env,$(1)) CORNERS=$$corner OUT=$(@D) STAGE=$(ABSTRACT_STAGE) \
   openroad -no_splash -exit -log $(@D)/abstract_$$corner.log flow/abstract.tcl > /dev/null || exit 1; done
-build/zrwa_bank/abstract/zrwa_bank.lef: build/zrwa_bank/place/place.odb flow/abstract.tcl
+build/zrwa_bank/abstract/zrwa_bank.lef: build/zrwa_bank/$(ABSTRACT_STAGE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl
 	$(call abstract_recipe,zrwa_bank)
-build/zrwa_merge-%/abstract/zrwa_merge.lef: build/zrwa_merge-%/place/place.odb flow/abstract.tcl
+build/zrwa_merge-%/abstract/zrwa_merge.lef: build/zrwa_merge-%/$(ABSTRACT_STAGE)/$(ABSTRACT_STAGE).odb flow/abstract.tcl
 	$(call abstract_recipe,zrwa_merge-$*)
 
 # Layout picture of the placed design

@@ -87,6 +87,7 @@ module zrwa_merge_table
   logic [FLUSH_ENTRIES-1:0]        cleanup_grant;
   logic                            cleanup_load;
   logic                            cleanup_accept;
+  logic                            cleanup_accepted;
   logic [FLUSH_ENTRIES-1:0]        cleanup_entry;
   logic [ZONE_BITS-1:0]            cleanup_zone;
 
@@ -222,6 +223,18 @@ module zrwa_merge_table
 
   assign bank_finished = bank_done | bank_refused;
   assign cleanup_accept = cln_valid & cln_ready;
+
+  // The entry sees the accept one cycle late, which keeps cln_ready off the
+  // state logic. The bank's answer passes a register at each end, so it is
+  // seen two cycles after the accept at the earliest, when the entry is
+  // already cleaning.
+  always_ff @(posedge core_clk) begin
+    if (!logic_rst_n) begin
+      cleanup_accepted <= 1'b0;
+    end else begin
+      cleanup_accepted <= cleanup_accept;
+    end
+  end
 
   always_comb begin
     for (int i = 0; i < FLUSH_ENTRIES; i++) begin
@@ -371,7 +384,7 @@ module zrwa_merge_table
             end
           end
           STATE_CLEAN_PENDING: begin
-            if (cleanup_accept && cleanup_entry[i]) begin
+            if (cleanup_accepted && cleanup_entry[i]) begin
               state[i] <= STATE_CLEANING;
             end
           end

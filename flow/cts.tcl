@@ -1,0 +1,95 @@
+# Clock tree: register tree with the SRAM clock pins hung on its leaves,
+# then setup and hold repair at SS and FF with the SDC read again
+source flow/kit.tcl
+read_db build/$::env(DESIGN)/place/place.odb
+design_settings
+read_sdc $::env(SDC)
+
+lassign $::env(LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_wire_rc -clock -layer M5
+set block [ord::get_db_block]
+
+# SRAM clock pins off the clock net. The tree builder would put them on a
+# tree of their own, clocked well ahead of the registers they talk to.
+set sram_clocks {}
+foreach inst [$block getInsts] {
+  if {![string match fake* [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach pin {clk rclk wclk} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    lappend sram_clocks $iterm [$iterm getNet]
+    $iterm disconnect
+  }
+}
+puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held off the tree"
+
+# Register tree, LVT buffers as the flip-flops
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
+  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+  -sink_clustering_enable -sink_clustering_size 24 -sink_clustering_max_diameter 40 \
+  -balance_levels
+
+# Each SRAM clock pin joins the leaf net of the nearest tree buffer that
+# clocks flip-flops
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![string match clkbuf* [$inst getName]]} {
+    continue
+  }
+  set net [[$inst findITerm Y] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      lappend leaves $inst $net
+      break
+    }
+  }
+}
+if {[llength $sram_clocks] > 0 && [llength $leaves] == 0} {
+  error "no leaf buffer of the register tree found"
+}
+foreach {iterm root} $sram_clocks {
+  set box [$iterm getBBox]
+  set x [$box xCenter]
+  set y [$box yCenter]
+  set best ""
+  set best_distance inf
+  foreach {buffer net} $leaves {
+    lassign [$buffer getLocation] bx by
+    set distance [expr {abs($bx - $x) + abs($by - $y)}]
+    if {$distance < $best_distance} {
+      set best_distance $distance
+      set best $net
+    }
+  }
+  $iterm connect $best
+}
+
+# Timing with the tree: the SDC again, so that the port budgets count from
+# the registers' mean clock arrival
+set_propagated_clock [all_clocks]
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_clock_nets
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10 -repair_tns 100
+repair_timing -hold -hold_margin 10
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+
+report_clock_skew
+report_worst_slack -max
+report_worst_slack -min
+write_db $::env(OUT)/cts.odb

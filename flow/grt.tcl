@@ -1,0 +1,36 @@
+# Global routing, then repair with the routed wires' parasitics
+source flow/kit.tcl
+read_db build/$::env(DESIGN)/cts/cts.odb
+design_settings
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+
+lassign $::env(LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock M4-$top
+set_wire_rc -clock -layer M5
+
+# M2 and M3 carry the cells' pin access, so they keep more room
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top 0.20
+global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+
+# Repair on the global routes, rerouting only what it changed. Legalizing
+# and rerouting move some nets, so a second round repairs on the new routes.
+foreach round {1 2} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  repair_design
+  repair_timing -setup -setup_margin 5 -repair_tns 100
+  repair_timing -hold -hold_margin 10
+  detailed_placement
+  global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair_$round.rpt
+}
+global_connect
+
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+write_db $::env(OUT)/grt.odb

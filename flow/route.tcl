@@ -1,0 +1,10 @@
+# Detailed routing on the global routes
+source flow/kit.tcl
+read_db build/$::env(DESIGN)/grt/grt.odb
+design_settings
+
+lassign $::env(LAYERS) bottom top
+set_routing_layers -signal $bottom-$top -clock M4-$top
+detailed_route \
+  -output_drc $::env(OUT)/route_drc.rpt -output_maze $::env(OUT)/maze.log -verbose 1
+write_db $::env(OUT)/route.odb
