@@ -6,6 +6,7 @@ THREADS ?= 12
 LEVEL_THREADS := $(shell echo $$(( $(THREADS) / 3 > 0 ? $(THREADS) / 3 : 1 )))
 
 include flow/flow.mk
+include flow/simchecks.mk
 -include model/murphi/Makefile.inc
 
 # Bench, mutants and design description at every level, the three side by side

@@ -1,7 +1,7 @@
 # Fill, supplies, the final database, netlist and DEF, and timing on the
 # extracted wires at every corner
 source flow/kit.tcl
-read_db build/$::env(DESIGN)/route/route.odb
+read_db build/$::env(DESIGN)/eco/eco.odb
 
 # The kit flow's fill: decap where it fits, plain fill in the gaps, in each
 # flavour, since a gap takes the flavour of its neighbours

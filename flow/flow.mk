@@ -31,7 +31,7 @@ flow_env = LEVEL=$(call level_of,$(1)) REVISION=$(call revision_of,$(1)) DESIGN=
   BLOCKS="$(call blocks_of,$(1))" CORNERS="ss" SYNTH=build/$(1)/synth/synth.v \
   SDC=constraints/$(call level_of,$(1)).func.sdc
 
-.PHONY: synth floorplan place timing cts grt route final gds abstract picture check-floorplan check-floorplan-faults
+.PHONY: synth floorplan place timing cts grt route eco final gds abstract picture check-floorplan check-floorplan-faults
 synth: build/$(DESIGN)/synth/synth.v
 floorplan: build/$(DESIGN)/floorplan/floorplan.odb
 place: build/$(DESIGN)/place/place.odb
@@ -39,6 +39,7 @@ timing: build/$(DESIGN)/place/timing.rpt
 cts: build/$(DESIGN)/cts/cts.odb
 grt: build/$(DESIGN)/grt/grt.odb
 route: build/$(DESIGN)/route/route.odb
+eco: build/$(DESIGN)/eco/eco.odb
 final: build/$(DESIGN)/final/final.odb
 gds: build/$(DESIGN)/final/final.gds
 abstract: build/$(DESIGN)/abstract/$(LEVEL).lef
@@ -68,7 +69,8 @@ build/%/place/place.odb: build/%/floorplan/floorplan.odb flow/place.tcl flow/sca
 	mkdir -p $(@D)
 	$(call flow_env,$*) OUT=$(@D) openroad -no_splash -exit -log $(@D)/place.log flow/place.tcl > /dev/null
 
-# Clock tree, global and detailed routing, and the final database, repaired
+# Clock tree, global and detailed routing, the timing ECO on the routed
+# database and the final database, repaired
 # and timed at the slow and fast corners together
 ROUTE_CORNERS ?= ss ff
 define stage_recipe
@@ -81,7 +83,9 @@ build/%/grt/grt.odb: build/%/cts/cts.odb flow/grt.tcl
 	$(call stage_recipe,$*,grt)
 build/%/route/route.odb: build/%/grt/grt.odb flow/route.tcl
 	$(call stage_recipe,$*,route)
-build/%/final/final.odb: build/%/route/route.odb flow/final.tcl
+build/%/eco/eco.odb: build/%/route/route.odb flow/eco.tcl
+	$(call stage_recipe,$*,eco)
+build/%/final/final.odb: build/%/eco/eco.odb flow/final.tcl
 	$(call stage_recipe,$*,final)
 
 # GDS: the kit's cells, and at the top the partitions' own GDS

@@ -69,5 +69,35 @@ counts do not exist.
      - not run
      - 15,533
      - 70.4% (partitions counted as macros)
+   * - top-placed-timing
+     - ``zrwa_top-a``
+     - placement
+     - -1.0
+     - -1.0
+     - 39.9
+     - not run
+     - not run
+     - 15,509
+     - 70.4% (partitions counted as macros)
+   * - top-placed-timing
+     - ``zrwa_bank``
+     - placement
+     - -10.9
+     - -37.5
+     - 15.6
+     - not run
+     - not run
+     - 21,073
+     - 52.3%
+   * - top-placed-timing
+     - ``zrwa_merge-a``
+     - placement
+     - -4.4
+     - -4.4
+     - 12.7
+     - not run
+     - not run
+     - 5,856
+     - 50.3%
 
-The record of the run is in the trial placement record.
+Each run has a record of its own, named as the run.

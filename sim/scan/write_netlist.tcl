@@ -1,0 +1,3 @@
+# Netlist of one stage's database
+read_db $::env(DB)
+write_verilog $::env(OUT)
