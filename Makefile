@@ -9,8 +9,9 @@ include flow/flow.mk
 include flow/simchecks.mk
 -include model/murphi/Makefile.inc
 
-# Bench, mutants and design description at every level, the three side by side
-FUNCTION_CHECKS ?= lock,design,bench,mutants
+# Bench, coverage, mutants and design description at every level, the three
+# side by side
+FUNCTION_CHECKS ?= lock,design,bench,coverage,mutants
 .PHONY: function
 function:
 	mkdir -p build/signoff

@@ -219,6 +219,7 @@ module zrwa_tb;
   int latency_worst;
   int latency_measured;
   int reset_open_worst;
+  int deadline_flush[int];
   int either_zero;
   int either_entry;
   int in_place;
@@ -253,39 +254,39 @@ module zrwa_tb;
   int last_transfers;
 
   zrwa_tb_handshake u_check_cmd (
-    .clock (core_clk), .reset_pin_n (core_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (core_clk), .reset_pin_n (core_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b0),
     .close_edges (4), .label ("cmd"), .valid (cmd_valid), .ready (cmd_ready), .data (cmd_data),
     .errors (cmd_errors), .transfers (cmd_transfers));
   zrwa_tb_handshake u_check_rsp (
-    .clock (core_clk), .reset_pin_n (core_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (core_clk), .reset_pin_n (core_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b1),
     .close_edges (4), .label ("rsp"), .valid (rsp_valid), .ready (rsp_ready), .data ({32'b0, rsp_data}),
     .errors (rsp_errors), .transfers (rsp_transfers));
   zrwa_tb_handshake u_check_cpy (
-    .clock (core_clk), .reset_pin_n (core_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (core_clk), .reset_pin_n (core_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b1),
     .close_edges (5), .label ("cpy"), .valid (cpy_valid), .ready (cpy_ready), .data (cpy_data),
     .errors (cpy_errors), .transfers (cpy_transfers));
   zrwa_tb_handshake u_check_fcmp (
-    .clock (core_clk), .reset_pin_n (core_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (core_clk), .reset_pin_n (core_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b0),
     .close_edges (5), .label ("fcmp"), .valid (fcmp_valid), .ready (fcmp_ready), .data ({96'b0, fcmp_data}),
     .errors (fcmp_errors), .transfers (fcmp_transfers));
   zrwa_tb_handshake u_check_aw (
-    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b0),
     .close_edges (4), .label ("axil_aw"), .valid (axil_awvalid), .ready (axil_awready),
     .data ({116'b0, axil_awaddr}), .errors (aw_errors), .transfers (aw_transfers));
   zrwa_tb_handshake u_check_w (
-    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b0),
     .close_edges (4), .label ("axil_w"), .valid (axil_wvalid), .ready (axil_wready),
     .data ({92'b0, axil_wstrb, axil_wdata}), .errors (w_errors), .transfers (w_transfers));
   zrwa_tb_handshake u_check_b (
-    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b1),
     .close_edges (4), .label ("axil_b"), .valid (axil_bvalid), .ready (axil_bready),
     .data ({126'b0, axil_bresp}), .errors (b_errors), .transfers (b_transfers));
   zrwa_tb_handshake u_check_ar (
-    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b0),
     .close_edges (4), .label ("axil_ar"), .valid (axil_arvalid), .ready (axil_arready),
     .data ({116'b0, axil_araddr}), .errors (ar_errors), .transfers (ar_transfers));
   zrwa_tb_handshake u_check_r (
-    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1),
+    .clock (axi_clk), .reset_pin_n (axi_rst_n), .enabled (monitors_on), .check_stable (1'b1), .block_valid (1'b1),
     .close_edges (4), .label ("axil_r"), .valid (axil_rvalid), .ready (axil_rready),
     .data ({94'b0, axil_rresp, axil_rdata}), .errors (r_errors), .transfers (r_transfers));
 
@@ -450,6 +451,15 @@ module zrwa_tb;
     end
     foreach (stale[position]) begin
       flushes.delete(stale[position]);
+    end
+    stale.delete();
+    foreach (deadline_flush[command]) begin
+      if (deadline_flush[command] < core_floor) begin
+        stale.push_back(command);
+      end
+    end
+    foreach (stale[position]) begin
+      deadline_flush.delete(stale[position]);
     end
     for (int zone = 0; zone < ZONES; zone++) begin
       zone_flush[zone] = -1;
@@ -848,6 +858,16 @@ module zrwa_tb;
         early_pending = early_pending + 1;
         cpy_hold = 1'b1;
       end
+    end
+    // a FLUSH sent among LOOKUPs at full rate is done before its deadline
+    if (deadline_flush.exists(int'(item.index))) begin
+      int index;
+      index = deadline_flush[int'(item.index)];
+      if (!flushes.exists(index) || !flushes[index].done) begin
+        fail($sformatf("FLUSH command %0d not done %0d commands later, while LOOKUPs held the table port", index,
+                       int'(item.index) - index));
+      end
+      deadline_flush.delete(int'(item.index));
     end
     // a command waiting at the release is taken within 280 cycles
     if (first_after_reset) begin
@@ -1249,6 +1269,9 @@ module zrwa_tb;
         update_window_start = cycle + int'(record[207:192]);
         update_window_end = update_window_start + int'(record[223:208]);
         update_count = 0;
+      end
+      MARK_FLUSH_DEADLINE: begin
+        deadline_flush[int'(record[239:224]) + int'(record[223:208])] = int'(record[239:224]);
       end
       default: begin
         while (!(stream.size() == 0 && !holding && accepted.size() == 0)) @(posedge core_clk);

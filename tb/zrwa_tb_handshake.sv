@@ -4,6 +4,7 @@ module zrwa_tb_handshake (
   input  logic         reset_pin_n,
   input  logic         enabled,
   input  logic         check_stable,
+  input  logic         block_valid,
   input  int           close_edges,
   input  logic [63:0]  label,
   input  logic         valid,
@@ -57,10 +58,11 @@ module zrwa_tb_handshake (
         errors = errors + 1;
       end
 
-      // transfer on a closed port
-      if (valid && ready && fell && edges_since_fall >= close_edges && (in_reset || edges_since_rise <= 2)) begin
-        $display("ERROR %0t %s: transfer %0d edges after the reset fell, port must be closed", $time, label,
-                 edges_since_fall);
+      // closed port: the block's own valid or ready low
+      if ((block_valid ? valid : ready) && fell && edges_since_fall >= close_edges
+          && (in_reset || edges_since_rise <= 2)) begin
+        $display("ERROR %0t %s: %s high %0d edges after the reset fell, port must be closed", $time, label,
+                 block_valid ? "valid" : "ready", edges_since_fall);
         errors = errors + 1;
       end
 

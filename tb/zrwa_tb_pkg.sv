@@ -46,9 +46,10 @@ package zrwa_tb_pkg;
   localparam logic [3:0] MARK_LOOKUP_WINDOW = 4'd0;
   localparam logic [3:0] MARK_UPDATE_WINDOW = 4'd2;
   localparam logic [3:0] MARK_LATENCY_FIGURE = 4'd4;
+  localparam logic [3:0] MARK_FLUSH_DEADLINE = 4'd6;
 
   // Sizes
-  localparam int MAX_RECORDS = 16384;
+  localparam int MAX_RECORDS = 65536;
   localparam int MAX_COMMANDS = 65536;
   localparam int ZONES = 512;
   localparam int SECTORS = 64;
