@@ -7,6 +7,7 @@ LEVEL_THREADS := $(shell echo $$(( $(THREADS) / 3 > 0 ? $(THREADS) / 3 : 1 )))
 
 include flow/flow.mk
 include flow/simchecks.mk
+include flow/checks.mk
 -include model/murphi/Makefile.inc
 
 # Bench, coverage, mutants and design description at every level, the three

@@ -11,11 +11,18 @@ read_sdc $::env(SDC)
 # The model must not count the SDC's port driver into its arcs, because the
 # top drives the pins with its own cells
 set_drive 0 [all_inputs]
-if {$stage eq "place"} {
-  estimate_parasitics -placement
-} else {
-  set_propagated_clock [all_clocks]
-  read_spef build/$::env(DESIGN)/$stage/$stage.spef
+switch $stage {
+  place {
+    estimate_parasitics -placement
+  }
+  final {
+    set_propagated_clock [all_clocks]
+    read_spef build/$::env(DESIGN)/$stage/$stage.spef
+  }
+  default {
+    set_propagated_clock [all_clocks]
+    estimate_parasitics -placement
+  }
 }
 
 # With several corners loaded, every model would take the slow corner's
@@ -28,34 +35,31 @@ write_timing_model -scene $corner -library_name $::env(LEVEL)_$corner -cell_name
   $::env(OUT)/$::env(LEVEL)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(LEVEL).lef
 
-# Before the clock tree, the clock pin's arcs would carry the delay of a
-# single unbuffered clock net to every sink (over a nanosecond). Drop them, so
-# that the top sees the partition's registers at its clock pin, as ideal
-# clocks are everywhere else at this stage.
-if {$stage eq "place"} {
-  set path $::env(OUT)/$::env(LEVEL)_$corner.lib
-  set lines [split [read [set file [open $path]]] "\n"]
-  close $file
-  set kept {}
-  set group {}
-  set depth 0
-  foreach line $lines {
-    if {$depth == 0 && [regexp {^\s*timing\(\) \{} $line]} {
-      set group [list $line]
-      set depth 1
-      continue
-    }
-    if {$depth > 0} {
-      lappend group $line
-      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
-      if {$depth == 0 && ![regexp {clock_tree_path} [join $group]]} {
-        lappend kept {*}$group
-      }
-      continue
-    }
-    lappend kept $line
-  }
-  set file [open $path w]
-  puts -nonewline $file [join $kept "\n"]
-  close $file
+# The partition owns M1 to M6 over its whole core, whatever a stage has
+# drawn there so far, so every one of those layers gets the obstruction of
+# the widest one (the rails' rows). The abstract is then the same from every
+# stage, and the top can start on an earlier stage's views.
+set path $::env(OUT)/$::env(LEVEL).lef
+set text [read [set file [open $path]]]
+close $file
+if {![regexp {  OBS\n(.*?)\n  END\n} $text -> section]} {
+  error "no obstruction section in $path"
 }
+set box {}
+foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $section] {
+  if {$box eq ""} {
+    set box [list $x0 $y0 $x1 $y1]
+  } else {
+    lassign $box a b c d
+    set box [list [expr {min($a, $x0)}] [expr {min($b, $y0)}] [expr {max($c, $x1)}] [expr {max($d, $y1)}]]
+  }
+}
+set obstructions "  OBS\n"
+foreach layer {M1 M2 M3 M4 M5 M6} {
+  append obstructions "    LAYER $layer ;\n      RECT $box ;\n"
+}
+append obstructions "  END\n"
+regsub {  OBS\n.*?\n  END\n} $text $obstructions text
+set file [open $path w]
+puts -nonewline $file $text
+close $file

@@ -35,7 +35,24 @@ clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
   -balance_levels
 
 # Each SRAM clock pin joins the leaf net of the nearest tree buffer that
-# clocks flip-flops
+# clocks flip-flops and hangs, through buffers alone, from the net that the
+# pin was on. A buffer behind a clock gate would clock the SRAM only when the
+# gate is open.
+proc root_through_buffers {net} {
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      }
+    }
+    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return $net
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
 set leaves {}
 foreach inst [$block getInsts] {
   if {![string match clkbuf* [$inst getName]]} {
@@ -47,7 +64,7 @@ foreach inst [$block getInsts] {
   }
   foreach iterm [$net getITerms] {
     if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst $net
+      lappend leaves $inst $net [[root_through_buffers $net] getName]
       break
     }
   }
@@ -61,13 +78,19 @@ foreach {iterm root} $sram_clocks {
   set y [$box yCenter]
   set best ""
   set best_distance inf
-  foreach {buffer net} $leaves {
+  foreach {buffer net source} $leaves {
+    if {$source ne [$root getName]} {
+      continue
+    }
     lassign [$buffer getLocation] bx by
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
       set best $net
     }
+  }
+  if {$best eq ""} {
+    error "no ungated leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
   $iterm connect $best
 }
@@ -83,7 +106,8 @@ repair_clock_nets
 detailed_placement
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
-repair_timing -hold -hold_margin 10
+hold_cells
+repair_timing -hold -hold_margin 10 -max_buffer_percent 40
 detailed_placement
 optimize_mirroring
 check_placement -verbose

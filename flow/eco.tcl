@@ -1,5 +1,6 @@
 # Timing ECO on the routed database: repair with extracted parasitics at SS
-# and FF, legalize only what repair touched, and route the changed nets again
+# and FF, legalize only what repair touched, and route the changed nets
+# globally
 source flow/kit.tcl
 read_db build/$::env(DESIGN)/route/route.odb
 design_settings
@@ -22,7 +23,10 @@ report_worst_slack -max
 report_tns
 report_worst_slack -min
 
-global_route -start_incremental
+# The same room on each layer as in global routing
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+set_global_routing_layer_adjustment M4-$top 0.20
 repair_design
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
@@ -62,8 +66,14 @@ foreach inst [$block getInsts] {
     }
   }
 }
+# The detailed router crashed (twice, at its pin access) on a database that
+# kept the untouched nets' wires, so every signal wire is removed and the
+# nets are routed again on fresh guides
 set rerouted 0
-dict for {name net} $touched {
+foreach net [$block getNets] {
+  if {[$net isSpecial]} {
+    continue
+  }
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
@@ -71,8 +81,9 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets touched, $rerouted wires removed"
-global_route -end_incremental
+global_route -allow_congestion -congestion_report_file $::env(OUT)/congestion.rpt
 global_connect
 
-detailed_route -output_drc $::env(OUT)/eco_drc.rpt -verbose 1
-write_db $::env(OUT)/eco.odb
+# The detailed router crashed when it followed the repair in one session,
+# so it runs in a session of its own (flow/eco_route.tcl)
+write_db $::env(OUT)/eco_grt.odb

@@ -1,7 +1,8 @@
 # Fill, supplies, the final database, netlist and DEF, and timing on the
 # extracted wires at every corner
 source flow/kit.tcl
-read_db build/$::env(DESIGN)/eco/eco.odb
+set from [expr {[info exists ::env(FROM)] ? $::env(FROM) : "route"}]
+read_db build/$::env(DESIGN)/$from/$from.odb
 
 # The kit flow's fill: decap where it fits, plain fill in the gaps, in each
 # flavour, since a gap takes the flavour of its neighbours
@@ -31,14 +32,14 @@ write_spef $::env(OUT)/final.spef
 set report $::env(OUT)/timing.rpt
 sta::redirect_file_begin $report
 puts "Routed timing of $::env(DESIGN), extracted, corners $::env(CORNERS)\n"
+report_worst_slack -max
+report_tns
+report_worst_slack -min
 foreach corner $::env(CORNERS) {
-  puts "== $corner"
-  report_worst_slack -max -corner $corner
-  report_tns -corner $corner
-  report_worst_slack -min -corner $corner
+  puts "\n== $corner"
+  report_checks -path_delay max -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
+  report_checks -path_delay min -corner $corner -group_path_count 10 -endpoint_path_count 1 -format end
 }
-report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -format end
-report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -format end
 report_checks -path_delay max -group_path_count 4 -endpoint_path_count 1 -fields {slew cap fanout} -digits 1
 report_clock_skew
 report_check_types -max_slew -max_capacitance -max_fanout -violators

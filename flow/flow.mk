@@ -75,7 +75,7 @@ build/%/place/place.odb: build/%/floorplan/floorplan.odb flow/place.tcl flow/sca
 ROUTE_CORNERS ?= ss ff
 define stage_recipe
 mkdir -p $(@D)
-$(call flow_env,$(1)) CORNERS="$(ROUTE_CORNERS)" OUT=$(@D) openroad -no_splash -exit -log $(@D)/$(2).log flow/$(2).tcl > /dev/null
+$(call flow_env,$(1)) CORNERS="$(ROUTE_CORNERS)" FROM=$(FINAL_FROM) OUT=$(@D) openroad -no_splash -exit -log $(@D)/$(2).log flow/$(2).tcl > /dev/null
 endef
 build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl
 	$(call stage_recipe,$*,cts)
@@ -83,9 +83,11 @@ build/%/grt/grt.odb: build/%/cts/cts.odb flow/grt.tcl
 	$(call stage_recipe,$*,grt)
 build/%/route/route.odb: build/%/grt/grt.odb flow/route.tcl
 	$(call stage_recipe,$*,route)
-build/%/eco/eco.odb: build/%/route/route.odb flow/eco.tcl
+build/%/eco/eco.odb: build/%/route/route.odb flow/eco.tcl flow/eco_route.tcl
 	$(call stage_recipe,$*,eco)
-build/%/final/final.odb: build/%/eco/eco.odb flow/final.tcl
+	$(call stage_recipe,$*,eco_route)
+FINAL_FROM ?= route
+build/%/final/final.odb: build/%/$(FINAL_FROM)/$(FINAL_FROM).odb flow/final.tcl
 	$(call stage_recipe,$*,final)
 
 # GDS: the kit's cells, and at the top the partitions' own GDS

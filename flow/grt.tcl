@@ -21,9 +21,12 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/cong
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
   repair_design
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 5 -repair_tns 100
-  repair_timing -hold -hold_margin 10
+  hold_cells
+  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
   detailed_placement
   global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair_$round.rpt
 }

@@ -48,3 +48,10 @@ proc design_settings {} {
   }]
   source $::platform/setRC.tcl
 }
+
+# Every SRAM input needs 50 ps of hold at each corner. The kit's delay cells
+# (HB*xp67), which the flow otherwise leaves alone, give that with a third of
+# the buffers.
+proc hold_cells {} {
+  unset_dont_use [get_lib_cells */HB*xp67_ASAP7*]
+}

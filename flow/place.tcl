@@ -15,9 +15,15 @@ source flow/scan_stitch.tcl
 
 # Port buffers, slew, capacitance and fanout repair, then setup repair with
 # the placed wires
+# The functional SDC holds scan_en and test_mode by case analysis, and port
+# buffering and repair pass over constant nets, which would leave the scan
+# enable's thousands of pins on one unbuffered net. They are repaired free,
+# then held again for timing repair.
 estimate_parasitics -placement
+unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
 repair_design
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin 10 -repair_tns 100
 
 # Legal rows. At the top, repair can leave a buffer over a partition, up to

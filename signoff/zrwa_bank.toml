@@ -6,6 +6,20 @@ synth = "build/zrwa_bank/synth/synth.v"
 odb = "build/zrwa_bank/final/final.odb"
 gds = "build/zrwa_bank/final/final.gds"
 
+# Scan flip-flops and chains come in after synthesis; the RTL declares the
+# scan ports and ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chains after global placement"
+
+# Inputs without a load
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset synchronizers sit in the top; the port keeps the partitions' scan and test ports alike"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zrwa_bank.func.sdc"]

@@ -10,6 +10,26 @@ synth = "build/zrwa_merge-$revision/synth/synth.v"
 odb = "build/zrwa_merge-$revision/final/final.odb"
 gds = "build/zrwa_merge-$revision/final/final.gds"
 
+# Scan flip-flops and chains come in after synthesis; the RTL declares the
+# scan ports and ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chains after global placement"
+
+# Inputs without a load
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the reset synchronizers sit in the top; the port keeps the partitions' scan and test ports alike"
+
+[[allow]]
+what = "unread_input"
+names = ["wlk_rdata[77]", "wlk_rdata[78]", "wlk_rdata[79]", "wlk_rdata[93]", "wlk_rdata[94]", "wlk_rdata[95]",
+  "wlk_rdata[109]", "wlk_rdata[110]", "wlk_rdata[111]", "wlk_rdata[125]", "wlk_rdata[126]", "wlk_rdata[127]"]
+reason = "the walk keeps only the slots of a table word's upper four entries, because the descriptors need nothing else of them"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zrwa_merge.func.sdc"]

@@ -10,6 +10,35 @@ synth = "build/zrwa_top-$revision/synth/synth.v"
 odb = "build/zrwa_top-$revision/final/final.odb"
 gds = "build/zrwa_top-$revision/final/final.gds"
 
+# Scan flip-flops and chains come in after synthesis; the RTL declares the
+# scan ports and ties the scan outputs low
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chains after global placement"
+
+# Inputs without a load
+[[allow]]
+what = "unread_input"
+names = ["axil_araddr[0]", "axil_araddr[1]", "axil_awaddr[0]", "axil_awaddr[1]"]
+reason = "registers are 32-bit words, so the byte address bits select nothing"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_arprot", "axil_awprot"]
+reason = "the register file grants every access type alike"
+
+[[allow]]
+what = "unread_input"
+names = ["axil_wdata[2]", "axil_wdata[3]", "axil_wdata[4]", "axil_wdata[5]", "axil_wdata[6]", "axil_wdata[7]",
+  "axil_wdata[8]", "axil_wdata[9]", "axil_wdata[10]", "axil_wdata[11]", "axil_wdata[12]", "axil_wdata[13]",
+  "axil_wdata[14]", "axil_wdata[15]", "axil_wdata[16]", "axil_wdata[17]", "axil_wdata[18]", "axil_wdata[19]",
+  "axil_wdata[20]", "axil_wdata[21]", "axil_wdata[22]", "axil_wdata[23]", "axil_wdata[24]", "axil_wdata[25]",
+  "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
+  "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
+reason = "the only writable fields are CONTROL bit 0 and CLEAR bits 1:0, all in byte 0 (register map in the interface document)"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/zrwa_top.func.sdc"]
