@@ -817,3 +817,15 @@ M7, M8 and M9 straps, which join the partitions' M6 pins. Bumps sit on a 50 um
 pitch for each rail, and each bump feeds the M9 straps under its 16 um pad as
 a set of points. The macro powers are 3.0 mW per 256x128, 1.5 mW per 128x64
 and 2.0 mW per 256x64 macro, 62.5 mW in all.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 128d48d. Its last changes came from placed and
+routed timing reports: the scan_en gates on the partitions' chains, the
+bank's flush-start condition and request-queue gate enables, the top's
+response data gate (the top placed timing record) and the merge's one-cycle
+cleanup accept (global routing at -29 ps). From the freeze on, a change to
+the RTL needs a reason from a report, a review finding or a failing test,
+named in its commit. The bank's drain path into the insert registers, 56 ps
+short at global routing in the first full pass, is the open candidate.

@@ -72,6 +72,11 @@ foreach inst [$block getInsts] {
 if {[llength $sram_clocks] > 0 && [llength $leaves] == 0} {
   error "no leaf buffer of the register tree found"
 }
+# Each SRAM clock pin gets a buffer of its own beside it, driven from the net
+# that feeds the nearest such leaf buffer, so the SRAM sits at the leaves'
+# depth with a short wire. Hung on a leaf net itself, its wire ran up to
+# 60 um and the SRAM was clocked 180 ps after the registers that feed it.
+set index 0
 foreach {iterm root} $sram_clocks {
   set box [$iterm getBBox]
   set x [$box xCenter]
@@ -86,14 +91,24 @@ foreach {iterm root} $sram_clocks {
     set distance [expr {abs($bx - $x) + abs($by - $y)}]
     if {$distance < $best_distance} {
       set best_distance $distance
-      set best $net
+      set best $buffer
     }
   }
   if {$best eq ""} {
     error "no ungated leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
   }
-  $iterm connect $best
+  set feed [[$best findITerm A] getNet]
+  set driver [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
+  set net [odb::dbNet_create $block clknet_sram_$index]
+  $net setSigType CLOCK
+  [$driver findITerm A] connect $feed
+  [$driver findITerm Y] connect $net
+  $iterm connect $net
+  $driver setLocation [expr {int($x)}] [expr {int($y)}]
+  $driver setPlacementStatus PLACED
+  incr index
 }
+puts "clock tree: $index SRAM clock buffers"
 
 # Timing with the tree: the SDC again, so that the port budgets count from
 # the registers' mean clock arrival
@@ -104,6 +119,10 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+estimate_parasitics -placement
+# Port budgets again with the tree's wires in the mean arrival
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10 -repair_tns 100
 hold_cells

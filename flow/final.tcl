@@ -27,6 +27,11 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The SDC again once the wires are extracted, so that the port budgets count
+# from the mean clock arrival with the wires' delay, as signoff's do
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/final.spef
 set report $::env(OUT)/timing.rpt

@@ -83,9 +83,10 @@ build/%/grt/grt.odb: build/%/cts/cts.odb flow/grt.tcl
 	$(call stage_recipe,$*,grt)
 build/%/route/route.odb: build/%/grt/grt.odb flow/route.tcl
 	$(call stage_recipe,$*,route)
-build/%/eco/eco.odb: build/%/route/route.odb flow/eco.tcl flow/eco_route.tcl
+build/%/eco/eco.odb: build/%/route/route.odb flow/eco.tcl
 	$(call stage_recipe,$*,eco)
-	$(call stage_recipe,$*,eco_route)
+# The final database comes from the routed one, or with FINAL_FROM=eco from
+# the timing ECO on the last signoff run's database and parasitics
 FINAL_FROM ?= route
 build/%/final/final.odb: build/%/$(FINAL_FROM)/$(FINAL_FROM).odb flow/final.tcl
 	$(call stage_recipe,$*,final)

@@ -18,6 +18,10 @@ global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/cong
 
 # Repair on the global routes, rerouting only what it changed. Legalizing
 # and rerouting move some nets, so a second round repairs on the new routes.
+estimate_parasitics -global_routing
+# Port budgets again with the routed clock wires in the mean arrival
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
 foreach round {1 2} {
   estimate_parasitics -global_routing
   global_route -start_incremental
@@ -28,7 +32,7 @@ foreach round {1 2} {
   hold_cells
   repair_timing -hold -hold_margin 10 -max_buffer_percent 40
   detailed_placement
-  global_route -end_incremental -congestion_report_file $::env(OUT)/congestion_repair_$round.rpt
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/congestion_repair_$round.rpt
 }
 global_connect
 

@@ -2,9 +2,9 @@ Runs
 ====
 
 One row for each build of each run that decided something. Timing is at SS
-with 5% OCV, the 10% macro derate and 32 ps setup uncertainty, at placement
-with ideal clocks. No run has reached global routing yet, so overflow and DRC
-counts do not exist.
+with 5% OCV, the 10% macro derate and 32 ps setup uncertainty; hold is the
+worst over SS and FF once the clock trees exist. Placed figures have ideal
+clocks. The stage column says where each figure comes from.
 
 .. list-table::
    :header-rows: 1
@@ -99,5 +99,35 @@ counts do not exist.
      - not run
      - 5,856
      - 50.3%
+   * - first-full-pass
+     - ``zrwa_merge-a``
+     - GDS, signoff (third run)
+     - -11.6
+     - -11.6
+     - 3.5
+     - 0
+     - 0
+     - 6,835
+     - 52.9%
+   * - first-full-pass
+     - ``zrwa_bank``
+     - global route (routing unfinished)
+     - -127.1
+     - not read
+     - -79.2
+     - 0
+     - 15,949 after the router's first pass
+     - 25,308 (taps included)
+     - not read
+   * - first-full-pass
+     - ``zrwa_top-a``
+     - clock tree (global route unfinished)
+     - -33.1
+     - not read
+     - -92.5
+     - 103,254 (one iteration)
+     - not routed
+     - not read
+     - not read
 
 Each run has a record of its own, named as the run.

@@ -1,0 +1,17 @@
+name,figure,value
+zrwa_merge-a,bench_bank_updates_per_kcycle,972
+zrwa_merge-a,bench_lookup_latency_cycles,8
+zrwa_merge-a,bench_lookups_per_kcycle,4000
+zrwa_merge-a,bench_near_full_updates_per_kcycle,500
+zrwa_merge-a,cell_area_um2,1006.22
+zrwa_merge-a,core_area_um2,4604.55
+zrwa_merge-a,die_area_um2,4748.82
+zrwa_merge-a,excepted_endpoints,0
+zrwa_merge-a,exceptions,4
+zrwa_merge-a,hold_slack_ns,0.003529
+zrwa_merge-a,period_ns,1.06665
+zrwa_merge-a,power_mw,6.52615
+zrwa_merge-a,setup_slack_ns,-0.011646
+zrwa_merge-a,synth_cells,5253
+zrwa_merge-a,timed_endpoints,5348
+zrwa_merge-a,wire_length_um,45237.1

@@ -10,61 +10,86 @@ a 3.648 um strip of the south edge away).
 
 ![Placed top level, revision A](runs/pictures/zrwa_top-a-place.png)
 
-The design is **not signed off**. Every level has full-size RTL, a passing
-bench and a placed database on its floorplan. Clock trees, routing, GDS and
-a full `signoff run` have not been made yet.
+The design is **not signed off**. Every level has full-size RTL, frozen at
+commit 128d48d, a passing bench with coverage and mutants in CI, and a
+placed database on its floorplan. The first full pass took the merge
+partition to GDS with a full `signoff run` (25 of 27 checks pass); the bank
+was still in detailed routing and the top did not get through global
+routing (the first full pass record says why).
 
 ## Targets and results
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| lookups per 1,000 cycles | at least 3,990 | 4,000 | bench `workload`, commit of this README |
-| updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full` |
-| lookup latency without contention | at most 8 cycles | 8 (5 with one word per bank) | bench `workload` and `lanes` |
-| core clock at SS with OCV | 937.5 MHz | placed WNS -0.8 ps bank, -4.4 ps merge A, -7.2 ps merge B, -127.7 ps top A | trial placement |
-| hold at SS and FF | met | placed SS hold +13.8 ps bank, +37.2 ps top A; FF not run | trial placement |
-| SLVT share | at most 25% of cells | 3.6% bank, 3.0% merge, 2.5% top | trial placement |
-| starting utilization | bank 52%, merge 50% | 52.1% bank, 50.3% merge A, 53.8% merge B | trial placement |
-| insertion delay, skew | 600 ps, 100 ps | not built yet | |
-| static IR drop | 3% per rail | not run | |
-| mutants caught (top level) | 85% of 30, 70% of 20 | passed | `signoff --only mutants` on the top |
-| equivalence, DRC, LVS, power | clean | not run | |
-
-Figures from the trial placement are at SS with ideal clocks, rest on the
-typical-only macro views, and at the top on partition views from before any
-clock tree, so they are estimates. The run record is in `runs/`.
+| lookups per 1,000 cycles | at least 3,990 | 4,000 | bench `workload`, 32dbb91 |
+| updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full`, 32dbb91 |
+| lookup latency without contention | at most 8 cycles | 8 | bench `workload`, 32dbb91 |
+| coverage of lines and branches | 90% | top 99.7% and 99.4%, bank 99.3% and 98.7%, merge 100% and 99.4% | `signoff --only coverage`, 32dbb91 |
+| mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, bank 29/30 and 17/20, merge 27/30 and 19/20 | `signoff --only mutants`, 32dbb91 |
+| core clock at SS, placed | within about 5% | WNS -1.0 ps top, -10.9 ps bank, -4.4 ps merge | top placed timing, 7680fd3 |
+| core clock at SS, signed off | 0 ps | merge -11.6 ps; bank -127.1 ps at global route; top not routed | first full pass |
+| hold at SS and FF | 0 ps | merge +3.5 ps; bank -79.2 ps at global route | first full pass |
+| insertion delay, skew (flat) | 600 ps, 100 ps | 889.9 ps, 258.6 ps at the clock-tree stage | first full pass |
+| static IR drop | 3% per rail (1% in a partition) | merge 0.36% | first full pass |
+| power on the workload | none | merge 6.53 mW | first full pass |
+| SLVT share | at most 25% of cells | 2.9% bank, 3.1% merge, 2.0% top | `make check-shares` on placed databases |
+| starting utilization | bank 52%, merge 50% | 52.1% bank, 50.3% merge | `make check-shares` |
+| DRC, LVS, equivalence, gate simulation | clean | merge clean; bank and top not run | first full pass |
 
 ## Open items
 
-- Top-level timing misses by 127.7 ps at placement, on the scan inputs to
-  bank 0, `fls_ready` into the banks and the response register's enable
-  (the trial placement record).
-- Mutants at the partition levels are listed in `signoff/pending` where they
-  miss.
-- Clock tree, routing, fill, GDS, abstracts at every corner, IR drop, the
-  scan shift simulation, the four-state simulation and flat timing are not
-  built yet.
+Every miss stands in `signoff/pending` with its figure:
+
+- `zrwa_merge:slack:setup/func/SS`: -11.6 ps from `cpy_ready` into the
+  descriptor output register.
+- `zrwa_merge:electrical:slew/func/SS` and `/shift/SS`: 12 pins at 321.4 ps
+  against 320 ps.
+- `flat_timing`: at the clock-tree stage, -180.6 ps setup between banks
+  through the spine's flush-start round-robin, and hold misses of up to
+  -130.9 ps.
+- `clock_tree`: 889.9 ps insertion and 258.6 ps skew, because the top's tree
+  puts its own registers late.
+- `zrwa_bank_layout`: the bank's drain path into its insert registers is
+  127 ps short at global routing; its fix is an RTL change, the open
+  candidate of the RTL freeze.
+- `zrwa_top_layout`: the top's global routing overflows where the
+  partitions' abstracts obstruct their own pin cells, and in the spine over
+  the merge.
+
+`tb/pending` is empty. The scan shift simulation and the four-state reset
+simulation pass.
+
+## RTL freeze
+
+The RTL is frozen at commit 128d48d (the specification, section RTL
+freeze). From then on a change to the RTL needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 ## Layout of the repository
 
 | folder | contents |
 |---|---|
 | `rtl/` | SystemVerilog: `common/` (format package, macro wrappers, clock gate, reset synchronizer), `bank/`, `merge/`, `top/` |
-| `sim/` | simulation model of `fakeregfile_128x64` with the LEF's ports |
+| `sim/` | simulation model of `fakeregfile_128x64` with the LEF's ports, the scan shift simulation (`sim/scan/`) and the four-state reset simulation (`sim/xcheck/`) |
 | `tb/` | the self-checking top-level testbench (`tb/README.rst` lists its runs) |
 | `model/` | the Python reference model, the case generator and the Murphi models |
 | `tests/cases/` | case files written by `model/gen_cases.py`, and the floorplan check's bad input |
 | `constraints/` | SDC for each level and mode |
-| `flow/` | Yosys and OpenROAD stages, driven by `flow/flow.mk` |
+| `flow/` | Yosys and OpenROAD stages, driven by `flow/flow.mk`, and the own checks (`flow/checks/`) |
 | `signoff/` | signoff configurations and the locked limits |
 | `doc/` | specification, interface, design review and model checking |
 | `runs/` | the run table and records with layout pictures |
 
 ## Tools
 
-The project needs the installed `signoff` command, which is its sign-off,
-with Yosys, OpenROAD, Verilator and the ASAP7 platform of OpenROAD-flow-scripts
-in `$FLOW_HOME`. `make model` also needs Debian's `rumur`.
+The project needs the installed `signoff` command, which is its sign-off:
+only its `SIGNOFF PASS` counts. It also needs Yosys, OpenROAD and sta,
+Verilator, Icarus Verilog, KLayout and the ASAP7 platform of
+OpenROAD-flow-scripts in `$FLOW_HOME`. `make model` also needs Debian's
+`rumur`. The project's own checks stand beside signoff for what it does not
+judge: flat timing across the levels, flat clock insertion and skew, the
+SLVT share, utilization and channels, the scan shift simulation and the
+four-state reset simulation.
 
 ## Commands
 
@@ -72,11 +97,20 @@ The test command, which CI runs, is
 
     make test
 
-It runs `signoff run --only lock,design,bench,mutants` at every level, takes
-the bank partition through placement with its placed timing report, the
-floorplan and scan check and its planted faults, and runs
-`signoff run --early` on the placed bank and on the synthesized merge and top.
+It runs `signoff run --only lock,design,bench,coverage,mutants` at every
+level, takes the bank partition through placement with its placed timing
+report, the floorplan and scan check and its planted faults, and runs
+`signoff run --early` on the placed bank and on the synthesized merge and
+top.
 
-Other targets: `make synth|floorplan|place|timing|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b`
-for one stage, `make model` for the Murphi models, and
-`python3 model/gen_cases.py` to rewrite the bench's case files.
+`make signoff` builds every level of revision A from the checkout to GDS,
+writes the partitions' views one corner a session and runs the full
+`signoff run` on each level. The stages can be run one at a time:
+
+    make synth|floorplan|place|timing|cts|grt|route|eco|final|gds|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b
+
+`make checks` runs the flat timing, clock and shares checks on the signoff
+runs' layouts and parasitics, and `make simchecks` the scan shift and reset
+simulations; `make check-checks-faults` and `make simchecks-faults` show each
+of them failing on a planted fault. `make model` runs the Murphi models, and
+`python3 model/gen_cases.py` rewrites the bench's case files.
