@@ -27,13 +27,15 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival core_clk]
 
 # Copy descriptors and completions, straight to and from the chip's south
-# pins: 330 ps of the chip's 430 ps inside, 100 ps left for the top's port
-# buffers in the channel under the merge
+# pins 4 um below: 350 ps of the chip's 430 ps inside, 80 ps left for the
+# top's port buffers in the channel under the merge. cpy_ready enables the
+# whole descriptor register, which 330 ps did not hold (11.6 ps short after
+# routing).
 set south_inputs [get_ports {cpy_ready fcmp_valid fcmp_data[*]}]
-set_input_delay {*}$core -max 736.7 $south_inputs
+set_input_delay {*}$core -max 716.7 $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
 set south_outputs [get_ports {cpy_valid cpy_data[*] fcmp_ready}]
-set_output_delay {*}$core -max 736.7 $south_outputs
+set_output_delay {*}$core -max 716.7 $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
 # Walk read data from the top's register beside the merge, 850 ps inside

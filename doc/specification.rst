@@ -375,7 +375,10 @@ Top-level wiring
 
 The walk buses of the four banks are ORed in the spine and registered once in
 the top before the merge. Flush starts from the four banks reach the merge
-through a round-robin selection in the top. Walk and cleanup requests from
+through a round-robin selection in the top. The selection is registered: the
+bank picked in one cycle gets the merge's ``fls_ready`` in the next, so no
+bank's ready depends on another bank's valid within a cycle (a bank-to-bank
+path of about 400 um). Walk and cleanup requests from
 the merge go to the bank that ``zone[1:0]`` names.
 
 Partition ports
@@ -827,5 +830,8 @@ bank's flush-start condition and request-queue gate enables, the top's
 response data gate (the top placed timing record) and the merge's one-cycle
 cleanup accept (global routing at -29 ps). From the freeze on, a change to
 the RTL needs a reason from a report, a review finding or a failing test,
-named in its commit. The bank's drain path into the insert registers, 56 ps
-short at global routing in the first full pass, is the open candidate.
+named in its commit. The first such change registers the spine's
+flush-start selection, whose bank-to-bank path was 180.6 ps short in the
+flat timing of the first full pass. The bank's drain path into the insert
+registers, 127 ps short at global routing in that pass, is the open
+candidate.

@@ -20,6 +20,12 @@ set before [dict create]
 foreach inst [$block getInsts] {
   dict set before [$inst getName] [[$inst getMaster] getName]
 }
+set routed {}
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    lappend routed [$net getName]
+  }
+}
 
 # Parasitics: the last signoff run's for each corner where there is one, as
 # the ECO then sees the paths that signoff failed, else the flow's own
@@ -50,9 +56,63 @@ report_worst_slack -max
 report_tns
 repair_timing -setup -setup_margin 3 -sequence vt_swap -match_cell_footprint -skip_pin_swap \
   -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+
+# Slew: the driver of every net over its limit takes the fastest flavour
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slews [sta::redirect_string_end]
+set drivers {}
+foreach line [split $slews "\n"] {
+  if {![regexp {^(\S+/\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+    continue
+  }
+  foreach net [get_nets -quiet -of_objects [get_pins $name]] {
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction==output"] {
+      lappend drivers [get_full_name [get_cells -of_objects $driver]]
+    }
+  }
+}
+foreach name [lsort -unique $drivers] {
+  set cell [get_lib_cells -of_objects [get_cells $name]]
+  set faster [regsub {_ASAP7_75t_(L|R)$} [get_name $cell] {_ASAP7_75t_SL}]
+  if {$faster ne [get_name $cell] && [llength [get_lib_cells -quiet */$faster]]} {
+    replace_cell [get_cells $name] [lindex [get_lib_cells */$faster] 0]
+  }
+}
+puts "eco: [llength [lsort -unique $drivers]] drivers of nets over the slew limit"
+
 report_worst_slack -max
 report_tns
 report_worst_slack -min
+report_check_types -max_slew -violators
+
+# A swap stands only where both flavours draw every pin alike, since the
+# router's wires end on the old shapes. Some drive strengths draw their pins
+# apart between flavours (two opens in the merge's first trial).
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set refused 0
+foreach inst [$block getInsts] {
+  set old [dict get $before [$inst getName]]
+  if {$old eq [[$inst getMaster] getName]} {
+    continue
+  }
+  set old_master [[ord::get_db] findMaster $old]
+  if {[pin_shapes $old_master] ne [pin_shapes [$inst getMaster]]} {
+    $inst swapMaster $old_master
+    incr refused
+  }
+}
+puts "eco: $refused swaps refused for pin shapes"
 
 # Anything but a flavour swap would need the router again
 set swapped 0
@@ -73,4 +133,16 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: $swapped flavour swaps"
+
+# A second trial on the merge lost the wires of two nets; no database leaves
+# this stage with a routed net unrouted
+set lost {}
+foreach name $routed {
+  if {[[$block findNet $name] getWire] eq "NULL"} {
+    lappend lost $name
+  }
+}
+if {[llength $lost]} {
+  error "eco: [llength $lost] nets lost their wires: [lrange $lost 0 9]"
+}
 write_db $::env(OUT)/eco.odb

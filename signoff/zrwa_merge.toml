@@ -69,8 +69,8 @@ against = "mean"
 [[timing.port]]
 name = "cpy_*"
 modes = ["func"]
-input_ns = [0.0, 0.7367]
-output_ns = [0.0, 0.7367]
+input_ns = [0.0, 0.7167]
+output_ns = [0.0, 0.7167]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"
@@ -78,8 +78,8 @@ against = "mean"
 [[timing.port]]
 name = "fcmp_*"
 modes = ["func"]
-input_ns = [0.0, 0.7367]
-output_ns = [0.0, 0.7367]
+input_ns = [0.0, 0.7167]
+output_ns = [0.0, 0.7167]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 10
 against = "mean"

@@ -1,7 +1,8 @@
 // Spine between the banks and the merge partition
 //
 // Flush starts from the four banks reach the merge through a round-robin
-// selection, combinational in both directions. Walk and cleanup requests go
+// selection that is registered, so no bank's ready depends on another bank's
+// valid in the same cycle. Walk and cleanup requests go
 // to the bank that zone[1:0] names. The walk data buses, zero when idle, are
 // ORed and registered once before the merge.
 module zrwa_spine (
@@ -36,30 +37,52 @@ module zrwa_spine (
 
   logic [1:0]   last_grant;
   logic [1:0]   selected;
-  logic [3:0]   grant;
+  logic [1:0]   pick;
+  logic [3:0]   granted;
+  logic [3:0]   taken;
+  logic [3:0]   waiting;
   logic [191:0] walk_bus;
 
-  // Flush start, round robin from the bank after the last one served
+  // Flush start. The bank picked in one cycle is offered the merge's ready
+  // in the next, round robin from the bank after the last one served.
+  assign taken = granted & bank_fls_valid & {4{fls_ready}};
+  assign waiting = bank_fls_valid & ~taken;
+
   always_comb begin
-    selected = last_grant;
+    pick = last_grant;
     for (int step = 4; step >= 1; step--) begin
-      if (bank_fls_valid[2'(last_grant + 2'(step))]) begin
-        selected = 2'(last_grant + 2'(step));
+      if (waiting[2'(last_grant + 2'(step))]) begin
+        pick = 2'(last_grant + 2'(step));
       end
     end
-    grant = 4'b0000;
-    grant[selected] = 1'b1;
   end
 
-  assign fls_valid = |bank_fls_valid;
-  assign bank_fls_ready = grant & bank_fls_valid & {4{fls_ready}};
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      granted <= 4'b0000;
+    end else begin
+      granted <= (|waiting) ? 4'(1) << pick : 4'b0000;
+    end
+  end
+
+  always_comb begin
+    selected = 2'd0;
+    for (int bank = 0; bank < 4; bank++) begin
+      if (granted[bank]) begin
+        selected = 2'(bank);
+      end
+    end
+  end
+
+  assign fls_valid = |(granted & bank_fls_valid);
+  assign bank_fls_ready = granted & {4{fls_ready}};
   assign fls_zone = {bank_fls_zone[7*selected +: 7], selected};
   assign fls_tag = bank_fls_tag[16*selected +: 16];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       last_grant <= 2'd3;
-    end else if (fls_valid && fls_ready) begin
+    end else if (|taken) begin
       last_grant <= selected;
     end
   end

@@ -63,7 +63,9 @@ simulation pass.
 
 The RTL is frozen at commit 128d48d (the specification, section RTL
 freeze). From then on a change to the RTL needs a reason from a report, a
-review finding or a failing test, named in its commit.
+review finding or a failing test, named in its commit. One change has been
+made since: the spine's flush-start selection is registered, for the
+-180.6 ps bank-to-bank path of the flat timing check.
 
 ## Layout of the repository
 
