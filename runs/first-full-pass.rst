@@ -23,12 +23,12 @@ What each level reached
      - DRC
      - notes
    * - ``zrwa_merge-a``
-     - GDS, two full signoff runs
-     - -11.6 (signoff, SS)
+     - GDS, five full signoff runs
+     - +3.2 (signoff, SS)
      - +3.5 (signoff, FF)
      - 0
      - 0 (router and deck)
-     - 25 of 27 checks pass; 6,835 cells, 52.9%, 6.53 mW, IR drop 0.36%
+     - SIGNOFF OPEN: every check passes but ``electrical`` (12 pins 1.4 ps over the slew limit, pending); 6,835 cells, 52.9%, 6.53 mW, IR drop 0.36%
    * - ``zrwa_bank``
      - detailed routing, not finished
      - -127.1 (global route, SS)
@@ -71,8 +71,25 @@ other paths::
     fail setup/func/SS: -0.011646 ns (at least 0), cpy_ready to cpy_data[65]$_DFFE_PP_/D
     fail slew/func/SS: 12 pins over; worst _5496_/A2 0.3214 ns (at most 0.32)
 
-Both are in ``signoff/pending``. ``cpy_ready`` enables the whole descriptor
-output register, as ``rsp_ready`` did at the top. Everything else passed:
+A second trial of the ECO on that database swapped the slew path's driver,
+and the run after it found two nets open (``net600``, ``net636``): their
+wires were gone from the database, though neither net touches a swapped
+cell. The cause was not found. The ECO stage now refuses a swap whose pin
+shapes differ and stops if any routed net loses its wires, and the merge's
+final database was made again from the routed one without the ECO.
+
+``cpy_ready`` enables the whole descriptor output register, and its capture
+flip-flops sit 26 ps earlier in the tree than the mean arrival that the port
+budget counts from. The merge sits 4 um above its south pins, so it now takes
+350 of the chip's 430 ps on ``cpy_`` and ``fcmp_`` (330 before, which left
+100 ps for the top's 4 um and two port buffers). The fifth run, on the
+routed database without the ECO, passed ``slack`` (+3.2 ps setup, +3.5 ps
+hold) and every other check but ``electrical``::
+
+    SIGNOFF FAIL zrwa_merge-a (not signed off): 25 passed; failed: slack; open: electrical
+
+(``slack`` failed there only because its pending row was now stale, and the
+row was removed.) The 12 pins at 321.4 ps stay in ``signoff/pending``. Everything else passed:
 bench, gate simulation of the synthesized and final netlists from three
 random starts and all ones, equivalence and RTL match, structure,
 crossings, LVS, DRC (0 violations), power (6.53 mW on the workload), IR drop

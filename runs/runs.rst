@@ -101,9 +101,9 @@ clocks. The stage column says where each figure comes from.
      - 50.3%
    * - first-full-pass
      - ``zrwa_merge-a``
-     - GDS, signoff (third run)
-     - -11.6
-     - -11.6
+     - GDS, signoff (fifth run)
+     - 3.2
+     - 0
      - 3.5
      - 0
      - 0

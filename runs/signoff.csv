@@ -10,8 +10,8 @@ zrwa_merge-a,excepted_endpoints,0
 zrwa_merge-a,exceptions,4
 zrwa_merge-a,hold_slack_ns,0.003529
 zrwa_merge-a,period_ns,1.06665
-zrwa_merge-a,power_mw,6.52615
-zrwa_merge-a,setup_slack_ns,-0.011646
+zrwa_merge-a,power_mw,6.52613
+zrwa_merge-a,setup_slack_ns,0.003162
 zrwa_merge-a,synth_cells,5253
 zrwa_merge-a,timed_endpoints,5348
 zrwa_merge-a,wire_length_um,45237.1
