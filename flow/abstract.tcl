@@ -35,25 +35,21 @@ write_timing_model -scene $corner -library_name $::env(LEVEL)_$corner -cell_name
   $::env(OUT)/$::env(LEVEL)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(LEVEL).lef
 
-# The partition owns M1 to M6 over its whole core, whatever a stage has
-# drawn there so far, so every one of those layers gets the obstruction of
-# the widest one (the rails' rows). The abstract is then the same from every
-# stage, and the top can start on an earlier stage's views.
+# The partition owns M1 to M6 over its whole width between the row ends and
+# its whole height, whatever a stage has drawn there so far, so every one of
+# those layers gets that obstruction. The abstract is then the same from
+# every stage, and the top can start on an earlier stage's views.
 set path $::env(OUT)/$::env(LEVEL).lef
 set text [read [set file [open $path]]]
 close $file
-if {![regexp {  OBS\n(.*?)\n  END\n} $text -> section]} {
+if {![regexp {  OBS\n(.*?)\n  END\n} $text]} {
   error "no obstruction section in $path"
 }
-set box {}
-foreach {- x0 y0 x1 y1} [regexp -all -inline {RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $section] {
-  if {$box eq ""} {
-    set box [list $x0 $y0 $x1 $y1]
-  } else {
-    lassign $box a b c d
-    set box [list [expr {min($a, $x0)}] [expr {min($b, $y0)}] [expr {max($c, $x1)}] [expr {max($d, $y1)}]]
-  }
-}
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [[ord::get_db_block] getCoreArea]
+set die [[ord::get_db_block] getDieArea]
+set box [list [expr {[$core xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+  [expr {[$core xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 set obstructions "  OBS\n"
 foreach layer {M1 M2 M3 M4 M5 M6} {
   append obstructions "    LAYER $layer ;\n      RECT $box ;\n"

@@ -5,9 +5,8 @@ This run takes every level of revision A past placement for the first time:
 clock trees, global and detailed routing, fill, GDS and the full ``signoff
 run``, with the project's own checks on what came out. The flow is that of
 commit 5b1c971 with the later changes that this record names; the RTL is the
-frozen one (commit 128d48d). Only the merge reached GDS and a full signoff
-run. The bank was still in detailed routing when this record was written,
-and the top did not get through global routing.
+frozen one (commit 128d48d). The merge and the bank reached GDS and full
+signoff runs; the top did not get through global routing.
 
 What each level reached
 -----------------------
@@ -30,12 +29,12 @@ What each level reached
      - 0 (router and deck)
      - SIGNOFF OPEN: every check passes but ``electrical`` (12 pins 1.4 ps over the slew limit, pending); 6,835 cells, 52.9%, 6.53 mW, IR drop 0.36%
    * - ``zrwa_bank``
-     - detailed routing, not finished
-     - -127.1 (global route, SS)
-     - -79.2 (global route)
+     - GDS, full signoff run
+     - -109.3 (signoff, SS)
+     - -62.0 (signoff, FF)
      - 0
-     - 15,949 after the router's first pass
-     - repair met timing on its own view and lost it after legalizing
+     - 0 (router and deck)
+     - 22 of 27 checks pass; 23,351 cells, 54.0%, 31.5 mW, IR drop 2.79% (VSS)
    * - ``zrwa_top-a``
      - clock tree; global routing did not finish
      - -33.1 (clock tree, SS)
@@ -124,6 +123,24 @@ that the SRAM was clocked 180 ps after the insert registers at FF::
 The SRAM clocks now get a buffer of their own beside the pin. The routed
 bank of this run was built with that change.
 
+Detailed routing took 83 minutes at eight threads, from 15,949 violations
+after the first pass to none after the seventh. The flow's own report on
+the extracted wires read +59.8 ps of setup and -21.2 ps of hold, but the
+full signoff run, which extracts afresh, found the drain path 109.3 ps
+short::
+
+    fail setup/func/SS: -0.10925 ns (at least 0), u_inflight.pending[9]$_SDFFE_PN0P_/QN to g_insert[0].u_insert.fields[120]$_DFF_P_/D; 188 of 7643 endpoints miss
+    fail hold/func/FF: -0.061985 ns (at least 0), u_inflight.entry_zone[112]$_DFF_P_/QN to u_inflight.entry_zone[101]$_DFF_P_/SI; 46 of 7643 endpoints miss
+    fail drop/VSS: 2.7864 % (at most 1), 19.5 mV at output243 (98.631, 0.27)
+
+The flow's extraction therefore cannot judge closure here: the next pass
+reads signoff's parasitics into the repair stages, as the ECO stage already
+does. The bank also misses slew on 251 pins (worst 529.7 ps at SS), clock
+slew by 1.9 ps on one pin at TT, and its VSS drop is 2.79% against the
+partition's 1% share, at an output buffer on the south edge. Bench, gate
+simulation of both netlists, equivalence, RTL match, LVS, DRC, power
+(31.5 mW on the workload), coverage and mutants pass.
+
 Top
 ---
 
@@ -190,10 +207,16 @@ are clocked about 100 ps after the banks' (above).
 Not run
 -------
 
-No full signoff run was made on the bank or the top, so neither has
-parasitics, power, IR drop, DRC or LVS from signoff. The flat timing and
+No full signoff run was made on the top, which has no routed database. The
+partitions' views of this pass took their obstruction from the shapes'
+extent, which differed by a fraction of a micron between the clock-tree and
+final stages (the bank's abstract changed by six bytes). The flow now takes
+the core's width and the die's height, so the next views are the same from
+every stage. The flat timing and
 clock checks ran on estimated parasitics of the clock-tree stage, not on
 final layouts. Revision B went no further than placement. The ECO stage
 was tried on the merge only.
 
 .. image:: pictures/zrwa_merge-a-final.png
+
+.. image:: pictures/zrwa_bank-final.png

@@ -111,14 +111,14 @@ clocks. The stage column says where each figure comes from.
      - 52.9%
    * - first-full-pass
      - ``zrwa_bank``
-     - global route (routing unfinished)
-     - -127.1
+     - GDS, signoff
+     - -109.3
      - not read
-     - -79.2
+     - -62.0
      - 0
-     - 15,949 after the router's first pass
-     - 25,308 (taps included)
-     - not read
+     - 0
+     - 23,351
+     - 54.0%
    * - first-full-pass
      - ``zrwa_top-a``
      - clock tree (global route unfinished)

@@ -1,4 +1,20 @@
 name,figure,value
+zrwa_bank,bench_bank_updates_per_kcycle,972
+zrwa_bank,bench_lookup_latency_cycles,8
+zrwa_bank,bench_lookups_per_kcycle,4000
+zrwa_bank,bench_near_full_updates_per_kcycle,500
+zrwa_bank,cell_area_um2,3525.14
+zrwa_bank,core_area_um2,18644.4
+zrwa_bank,die_area_um2,18936.7
+zrwa_bank,excepted_endpoints,0
+zrwa_bank,exceptions,4
+zrwa_bank,hold_slack_ns,-0.061985
+zrwa_bank,period_ns,1.06665
+zrwa_bank,power_mw,31.4582
+zrwa_bank,setup_slack_ns,-0.109252
+zrwa_bank,synth_cells,19015
+zrwa_bank,timed_endpoints,15878
+zrwa_bank,wire_length_um,280208
 zrwa_merge-a,bench_bank_updates_per_kcycle,972
 zrwa_merge-a,bench_lookup_latency_cycles,8
 zrwa_merge-a,bench_lookups_per_kcycle,4000

@@ -14,6 +14,13 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chains after global placement"
 
+# A bank answers only OK or BUSY, so the upper status bit is a constant 0
+# (the interface document, bank results)
+[[allow]]
+what = "constant_output"
+names = ["res_status[1]"]
+reason = "a bank answers only OK or BUSY, whose codes differ in bit 0 alone"
+
 # Inputs without a load
 [[allow]]
 what = "unread_input"

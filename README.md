@@ -14,8 +14,9 @@ The design is **not signed off**. Every level has full-size RTL, frozen at
 commit 128d48d, a passing bench with coverage and mutants in CI, and a
 placed database on its floorplan. The first full pass took the merge
 partition to GDS with a full `signoff run` that is open on one item (slew 1.4
-ps over on 12 pins); the bank was routed late in the pass and the top did
-not get through global routing (the first full pass record says why).
+ps over on 12 pins), and the bank to GDS with a full run that fails setup,
+hold, slew and IR drop; the top did not get through global routing (the
+first full pass record says why).
 
 ## Targets and results
 
@@ -27,14 +28,14 @@ not get through global routing (the first full pass record says why).
 | coverage of lines and branches | 90% | top 99.7% and 99.4%, bank 99.3% and 98.7%, merge 100% and 99.4% | `signoff --only coverage`, 32dbb91 |
 | mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, bank 29/30 and 17/20, merge 27/30 and 19/20 | `signoff --only mutants`, 32dbb91 |
 | core clock at SS, placed | within about 5% | WNS -1.0 ps top, -10.9 ps bank, -4.4 ps merge | top placed timing, 7680fd3 |
-| core clock at SS, signed off | 0 ps | merge +3.2 ps; bank -127.1 ps at global route; top not routed | first full pass, a82a0fb |
-| hold at SS and FF | 0 ps | merge +3.5 ps; bank -79.2 ps at global route | first full pass |
+| core clock at SS, signed off | 0 ps | merge +3.2 ps; bank -109.3 ps; top not routed | first full pass, a82a0fb |
+| hold at SS and FF | 0 ps | merge +3.5 ps; bank -62.0 ps | first full pass |
 | insertion delay, skew (flat) | 600 ps, 100 ps | 889.9 ps, 258.6 ps at the clock-tree stage | first full pass |
-| static IR drop | 3% per rail (1% in a partition) | merge 0.36% | first full pass |
-| power on the workload | none | merge 6.53 mW | first full pass |
+| static IR drop | 3% per rail (1% in a partition) | merge 0.36%, bank 2.79% (VSS) | first full pass |
+| power on the workload | none | merge 6.53 mW, bank 31.5 mW | first full pass |
 | SLVT share | at most 25% of cells | 2.9% bank, 3.1% merge, 2.0% top | `make check-shares` on placed databases |
 | starting utilization | bank 52%, merge 50% | 52.1% bank, 50.3% merge | `make check-shares` |
-| DRC, LVS, equivalence, gate simulation | clean | merge clean; bank and top not run | first full pass |
+| DRC, LVS, equivalence, gate simulation | clean | merge and bank clean; top not run | first full pass |
 
 ## Open items
 
@@ -47,9 +48,12 @@ Every miss stands in `signoff/pending` with its figure:
   -130.9 ps.
 - `clock_tree`: 889.9 ps insertion and 258.6 ps skew, because the top's tree
   puts its own registers late.
-- `zrwa_bank_layout`: the bank's drain path into its insert registers is
-  127 ps short at global routing; its fix is an RTL change, the open
-  candidate of the RTL freeze.
+- `zrwa_bank:slack:*`: -109.3 ps on the drain path into the insert
+  registers, an RTL change (the open candidate of the RTL freeze), and
+  -62.0 ps of hold on scan paths at FF.
+- `zrwa_bank:electrical:*`, `zrwa_bank:clocks:*`: slew on 251 pins (worst
+  529.7 ps) and 1.9 ps of clock slew over on one pin.
+- `zrwa_bank:ir:drop/VSS`: 2.79% against the partition's 1%.
 - `zrwa_top_layout`: the top's global routing overflows where the
   partitions' abstracts obstruct their own pin cells, and in the spine over
   the merge.
