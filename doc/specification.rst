@@ -289,7 +289,10 @@ each of the eight sectors, the newest matching entry's field. In the write
 cycle the new word is the macro's read data with those fields inserted, so
 the loop from the macro's clock-to-output through the insert to ``wd_in``
 holds only an AND-OR per bit. Each table macro has its own insert logic in the
-column beside its pins. All matched entries retire together. In the same cycle
+column beside its pins; the fields come from one register set, which the
+drain, the cleanup and the reset clear load in their read cycle, so the read
+cycle's selection ends at one place and only the write cycle fans out to the
+four macros. All matched entries retire together. In the same cycle
 both sector-valid bitmaps get the written sectors' bits set by one masked
 write of the zone's row. The old slots that the write overwrites go to the
 free queue, except where the newest entry is in place, and so do the slots of
@@ -374,7 +377,9 @@ Top-level wiring
 ~~~~~~~~~~~~~~~~
 
 The walk buses of the four banks are ORed in the spine and registered once in
-the top before the merge. Flush starts from the four banks reach the merge
+the top before the merge: banks 0 and 1 into one register west of the merge,
+banks 2 and 3 into one east of it, and the merge reads the OR of the two, so
+that only two buses cross over the merge. Flush starts from the four banks reach the merge
 through a round-robin selection in the top. The selection is registered: the
 bank picked in one cycle gets the merge's ``fls_ready`` in the next, so no
 bank's ready depends on another bank's valid within a cycle (a bank-to-bank
@@ -832,6 +837,15 @@ cleanup accept (global routing at -29 ps). From the freeze on, a change to
 the RTL needs a reason from a report, a review finding or a failing test,
 named in its commit. The first such change registers the spine's
 flush-start selection, whose bank-to-bank path was 180.6 ps short in the
-flat timing of the first full pass. The bank's drain path into the insert
-registers, 127 ps short at global routing in that pass, is the open
-candidate.
+flat timing of the first full pass. The second loads the drain's insert
+fields into one register set instead of one beside each table macro: in the
+first full pass's signoff run the drain's selection missed setup by 109.3 ps
+at SS into the registers beside the farthest macro, up to 120 um from the
+in-flight table. Every write cycle follows its own read cycle, so one set
+serves the four macros, and the bank's bench passes unchanged. The third
+registers the walk data in the spine as two ORs of two banks each, one on
+each side of the merge, where one register took the OR of all four: global
+routing of the top found about 950 top nets to carry over the merge's span
+against about 850 tracks, and the four 192-bit buses made about 400 of
+them. The merge reads the OR of the two registers, so the data and their
+cycle are unchanged, and the top's bench passes unchanged.

@@ -6,10 +6,28 @@ design_settings
 if {$stage ne "place"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(SDC)
-
 # The model must not count the SDC's port driver into its arcs, because the
-# top drives the pins with its own cells
+# top drives the pins with its own cells: the views come from the SDC without
+# its set_driving_cell lines, and every input has no drive resistance
+set text [read [set file [open $::env(SDC)]]]
+close $file
+set lines {}
+set dropped 0
+foreach line [split $text "\n"] {
+  if {[regexp {^\s*set_driving_cell\s} $line]} {
+    incr dropped
+    continue
+  }
+  lappend lines $line
+}
+if {$dropped == 0} {
+  error "no set_driving_cell line in $::env(SDC)"
+}
+set sdc $::env(OUT)/views_$::env(CORNERS).sdc
+set file [open $sdc w]
+puts $file [join $lines "\n"]
+close $file
+read_sdc $sdc
 set_drive 0 [all_inputs]
 switch $stage {
   place {
@@ -35,10 +53,12 @@ write_timing_model -scene $corner -library_name $::env(LEVEL)_$corner -cell_name
   $::env(OUT)/$::env(LEVEL)_$corner.lib
 write_abstract_lef -bloat_occupied_layers $::env(OUT)/$::env(LEVEL).lef
 
-# The partition owns M1 to M6 over its whole width between the row ends and
-# its whole height, whatever a stage has drawn there so far, so every one of
-# those layers gets that obstruction. The abstract is then the same from
-# every stage, and the top can start on an earlier stage's views.
+# The partition owns M1 up to its top signal layer over its whole width
+# between the row ends and its whole height, whatever a stage has drawn there
+# so far, so every one of those layers gets that obstruction. The abstract is
+# then the same from every stage, and the top can start on an earlier stage's
+# views. A layer above the partition's signals (M6 of the merge) holds only
+# the supply straps, which stand in the abstract as pins.
 set path $::env(OUT)/$::env(LEVEL).lef
 set text [read [set file [open $path]]]
 close $file
@@ -51,7 +71,11 @@ set die [[ord::get_db_block] getDieArea]
 set box [list [expr {[$core xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
   [expr {[$core xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
 set obstructions "  OBS\n"
+set top_signal [lindex $::env(LAYERS) 1]
 foreach layer {M1 M2 M3 M4 M5 M6} {
+  if {[string range $layer 1 end] > [string range $top_signal 1 end]} {
+    break
+  }
   append obstructions "    LAYER $layer ;\n      RECT $box ;\n"
 }
 append obstructions "  END\n"

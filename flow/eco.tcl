@@ -1,15 +1,17 @@
-# Timing ECO on the routed database: flavour swaps alone, with extracted
-# parasitics at SS and FF. The kit's L, R and SL cells share one layout but
-# for their implant, so a swap needs no new placement or wire.
+# Timing ECO on the routed database: flavour swaps alone, with the routed
+# database's own extracted parasitics at SS and FF. The kit's L, R and SL
+# cells share one layout but for their implant, so a swap needs no new
+# placement or wire. An ECO that adds buffers needs the detailed router
+# again: run on a database read from disk, it routed the whole bank afresh
+# (a trial on the first full pass's bank: 503,658 violations 40% into the
+# first pass, 14 GB), as long as the first route, so slew and hold are
+# repaired before detailed routing instead.
+#
+# The flow's extraction and signoff's give the same timing: on the first full
+# pass's bank both read setup -109.25 ps at SS, and with each corner's
+# parasitics read by name, hold -61.99 ps at FF against signoff's -62.0 ps.
 source flow/kit.tcl
-# The last signoff run's database where there is one, whose parasitics the
-# ECO reads, else the routed database
-set signoff_run build/signoff/$::env(DESIGN)
-if {[file exists $signoff_run/parasitics/SS.spef]} {
-  read_db $signoff_run/layout/final.odb
-} else {
-  read_db build/$::env(DESIGN)/route/route.odb
-}
+read_db build/$::env(DESIGN)/route/route.odb
 design_settings
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
@@ -27,19 +29,12 @@ foreach net [$block getNets] {
   }
 }
 
-# Parasitics: the last signoff run's for each corner where there is one, as
-# the ECO then sees the paths that signoff failed, else the flow's own
-# extraction. The SDC is read again once they are in, so that the port
-# budgets count from the registers' mean clock arrival with the wires' delay,
-# and the parasitics again for the loads that the SDC sets.
-set signoff_parasitics $signoff_run/parasitics
+# Parasitics: one extraction, read into every corner by name
 proc load_parasitics {} {
-  if {[file exists $::signoff_parasitics/SS.spef]} {
-    foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::signoff_parasitics/[string toupper $corner].spef
-    }
-  } else {
-    extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
+  write_spef $::env(OUT)/routed.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OUT)/routed.spef
   }
 }
 load_parasitics
@@ -114,8 +109,12 @@ foreach inst [$block getInsts] {
 }
 puts "eco: $refused swaps refused for pin shapes"
 
-# Anything but a flavour swap would need the router again
-set swapped 0
+# Anything but a flavour swap would need the router again. The swaps are
+# written out and made on a fresh copy of the routed database by
+# flow/eco_apply.tcl: made in this session, where the global router follows
+# the resizer's edits, each swap lost the wires of the swapped cell's nets
+# (4 nets for the merge's one swap in the second pass).
+set swaps {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {![dict exists $before $name]} {
@@ -129,20 +128,12 @@ foreach inst [$block getInsts] {
     if {$old_cell ne $new_cell} {
       error "eco: $name changed from $old to $new"
     }
-    incr swapped
+    lappend swaps [list $name $new]
   }
 }
-puts "eco: $swapped flavour swaps"
-
-# A second trial on the merge lost the wires of two nets; no database leaves
-# this stage with a routed net unrouted
-set lost {}
-foreach name $routed {
-  if {[[$block findNet $name] getWire] eq "NULL"} {
-    lappend lost $name
-  }
+puts "eco: [llength $swaps] flavour swaps"
+set file [open $::env(OUT)/swaps.txt w]
+foreach swap $swaps {
+  puts $file $swap
 }
-if {[llength $lost]} {
-  error "eco: [llength $lost] nets lost their wires: [lrange $lost 0 9]"
-}
-write_db $::env(OUT)/eco.odb
+close $file

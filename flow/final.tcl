@@ -27,13 +27,22 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
-# The SDC again once the wires are extracted, so that the port budgets count
-# from the mean clock arrival with the wires' delay, as signoff's do
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-read_sdc $::env(SDC)
-set_propagated_clock [all_clocks]
+# One extraction, read into each corner by name. Extracted once with both
+# corners loaded, the bank's report read setup +59.8 ps where signoff and a
+# session of one corner read -109.3 ps (first full pass record).
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $::env(OUT)/final.spef
+proc load_parasitics {} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OUT)/final.spef
+  }
+}
+load_parasitics
+# The SDC again once the wires are in, so that the port budgets count from
+# the mean clock arrival with the wires' delay, as signoff's do
+read_sdc $::env(SDC)
+set_propagated_clock [all_clocks]
+load_parasitics
 set report $::env(OUT)/timing.rpt
 sta::redirect_file_begin $report
 puts "Routed timing of $::env(DESIGN), extracted, corners $::env(CORNERS)\n"

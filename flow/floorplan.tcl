@@ -7,13 +7,15 @@ design_settings
 read_sdc $::env(SDC)
 
 # Outline, with rows almost up to its edges, because macros stand flush with
-# them. The rows keep a row from the south edge, two from the north edge and
-# ten sites from the west and east edges, so that no rail touches the outline,
-# where it would lose its vias or become a pin, and the top row's vias clear
-# the edge pins.
+# them. The rows keep two rows from the south and north edges and ten sites
+# from the west and east edges, so that no rail touches the outline, where it
+# would lose its vias or become a pin, and the outer rows' vias clear the edge
+# pins (0.384 um long). With a single row kept from the south edge, the bank's
+# bottom rail had no via under its 66 um of south pins, and the output buffers
+# there dropped 2.79% of VSS (first full pass record).
 lassign $::env(DIE) width height
 initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $width $height] \
-  -core_area [list 0.54 0.27 [expr {$width - 0.54}] [expr {$height - 0.54}]]
+  -core_area [list 0.54 0.54 [expr {$width - 0.54}] [expr {$height - 0.54}]]
 source $platform/openRoad/make_tracks.tcl
 
 # Macros go inside the rows' area, on the 0.048 um grid

@@ -38,6 +38,37 @@ set merge_x [format %.3f [expr {round(($pair_middle - $merge_width / 2) / 0.192)
 set merge_y 4.032
 place_partition $merge $merge_x $merge_y
 
+# The spine over the merge is all routing: every top net between the west and
+# east halves crosses the merge's span there or in the channel below it (about
+# 900 nets in the first full pass, against about 700 tracks with cells in the
+# spine), so that stretch of the spine has no rows and a placement blockage. The global router
+# gets the stretch's tracks with a smaller adjustment (flow/grt.tcl).
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set spine_over_merge [list [expr {$merge_x - 2.0}] [expr {$merge_y + $merge_height}] \
+  [expr {$merge_x + $merge_width + 2.0}] [expr {$merge_y + $merge_height + $channel}]]
+lassign [lmap value $spine_over_merge {expr {round($value * $dbu)}}] cut_x0 cut_y0 cut_x1 cut_y1
+foreach row [[ord::get_db_block] getRows] {
+  set box [$row getBBox]
+  if {[$box yMax] <= $cut_y0 || [$box yMin] >= $cut_y1 || [$box xMax] <= $cut_x0 || [$box xMin] >= $cut_x1} {
+    continue
+  }
+  set site [$row getSite]
+  set step [$row getSpacing]
+  set name [$row getName]
+  set orient [$row getOrient]
+  set west_sites [expr {($cut_x0 - [$box xMin]) / $step}]
+  set east_start [expr {[$box xMin] + int(ceil(($cut_x1 - [$box xMin]) / double($step))) * $step}]
+  set east_sites [expr {([$box xMax] - $east_start) / $step}]
+  odb::dbRow_destroy $row
+  if {$west_sites > 0} {
+    odb::dbRow_create [ord::get_db_block] ${name}_west $site [$box xMin] [$box yMin] $orient HORIZONTAL $west_sites $step
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create [ord::get_db_block] ${name}_east $site $east_start [$box yMin] $orient HORIZONTAL $east_sites $step
+  }
+}
+odb::dbBlockage_create [ord::get_db_block] $cut_x0 $cut_y0 $cut_x1 $cut_y1
+
 # West edge: commands on M4 and responses on M6, between 10 and 70 um from
 # the south-west corner of revision A
 place_pin_row [port_names cmd_*] west M4 [chip_y [on_track M4 10.0]] 0.384

@@ -29,7 +29,7 @@ blocks_of = $(if $(filter zrwa_top,$(call level_of,$(1))),build/zrwa_bank/abstra
 flow_env = LEVEL=$(call level_of,$(1)) REVISION=$(call revision_of,$(1)) DESIGN=$(1) \
   THREADS=$(FLOW_THREADS) DIE="$($(1).die)" LAYERS="$($(1).layers)" DENSITY=$($(1).density) \
   BLOCKS="$(call blocks_of,$(1))" CORNERS="ss" SYNTH=build/$(1)/synth/synth.v \
-  SDC=constraints/$(call level_of,$(1)).func.sdc
+  SDC=constraints/$(call level_of,$(1)).func.sdc OVERFLOW="$($(1).overflow)" ROUTE_PASSES="$($(1).route_passes)"
 
 .PHONY: synth floorplan place timing cts grt route eco final gds abstract picture check-floorplan check-floorplan-faults
 synth: build/$(DESIGN)/synth/synth.v
@@ -83,11 +83,12 @@ build/%/grt/grt.odb: build/%/cts/cts.odb flow/grt.tcl
 	$(call stage_recipe,$*,grt)
 build/%/route/route.odb: build/%/grt/grt.odb flow/route.tcl
 	$(call stage_recipe,$*,route)
-build/%/eco/eco.odb: build/%/route/route.odb flow/eco.tcl
+build/%/eco/eco.odb: build/%/route/route.odb flow/eco.tcl flow/eco_apply.tcl
 	$(call stage_recipe,$*,eco)
-# The final database comes from the routed one, or with FINAL_FROM=eco from
-# the timing ECO on the last signoff run's database and parasitics
-FINAL_FROM ?= route
+	$(call flow_env,$*) OUT=$(@D) openroad -no_splash -exit -log $(@D)/eco_apply.log flow/eco_apply.tcl > /dev/null
+# The final database comes from the timing ECO on the routed one (or, with
+# FINAL_FROM=route, from the routed one itself)
+FINAL_FROM ?= eco
 build/%/final/final.odb: build/%/$(FINAL_FROM)/$(FINAL_FROM).odb flow/final.tcl
 	$(call stage_recipe,$*,final)
 

@@ -6,6 +6,15 @@ set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
 
+# The tree's root nets carry a non-default rule (double spacing), with which
+# the incremental router stopped on the bank's gated clock nets (GRT-0183,
+# heap underflow in 3D maze routing, second pass); they route on the default
+# rule instead
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 lassign $::env(LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock M4-$top
 set_wire_rc -clock -layer M5
@@ -14,7 +23,18 @@ set_wire_rc -clock -layer M5
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
 set_global_routing_layer_adjustment M4-$top 0.20
-global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+# Where the floorplan keeps cells out (the top's spine over the merge), no pin
+# access takes tracks, so the horizontal layers keep nearly all of theirs
+foreach blockage [[ord::get_db_block] getBlockages] {
+  set box [$blockage getBBox]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set area [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {expr {$value / double($dbu)}}]
+  foreach {layer adjustment} {M2 0.15 M4 0.05 M6 0.05} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
+  }
+}
+set overflow [expr {$::env(OVERFLOW) eq "allow" ? "-allow_congestion" : ""}]
+global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose {*}$overflow
 
 # Repair on the global routes, rerouting only what it changed. Legalizing
 # and rerouting move some nets, so a second round repairs on the new routes.
@@ -34,7 +54,21 @@ foreach round {1 2} {
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/congestion_repair_$round.rpt
 }
+# Setup and hold repair and legalizing came after the last slew repair: in the
+# first full pass 251 bank pins left the stage over the slew limit (worst
+# 529.7 ps, an OR4x1 driving 17 loads). A last round repairs slew and load
+# alone on the new routes, with 15% margin for the detailed router's detours
+# (the merge's 12 pins missed by 1.4 ps).
+estimate_parasitics -global_routing
+global_route -start_incremental
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 15 -cap_margin 15
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+detailed_placement
+global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/congestion_repair_3.rpt
 global_connect
+estimate_parasitics -global_routing
+report_check_types -max_slew -max_capacitance -violators
 
 estimate_parasitics -global_routing
 report_worst_slack -max

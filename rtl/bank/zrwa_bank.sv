@@ -435,22 +435,36 @@ module zrwa_bank
     end
   end
 
+  // The read cycle of a drain, a cleanup or the reset clear loads the fields
+  // into one register set. Every write cycle follows its own read cycle, so
+  // the set holds that read's fields while the macro is written, and the
+  // selection in the read cycle ends here instead of beside four macros.
+  logic         insert_load;
+  logic         insert_clk;
+  logic [7:0]   insert_keep;
+  logic [127:0] insert_word;
+
+  // Cleanup and the reset clear load zeros, so their writes clear the word
+  assign insert_load = ~bank_ready | drain_grant | cleanup_grant;
+
+  zrwa_clock_gate u_insert_gate (
+    .clk         (core_clk),
+    .enable      (insert_load),
+    .test_enable (scan_en),
+    .gated_clk   (insert_clk)
+  );
+
+  always_ff @(posedge insert_clk) begin
+    insert_keep <= load_keep;
+    insert_word <= load_fields;
+  end
+
   for (genvar m = 0; m < 4; m++) begin : g_insert
-    logic load;
-
-    // Cleanup and the reset clear load zeros, so their writes clear the word
-    assign load = ~bank_ready
-                | (drain_grant & (drain_key[9:8] == 2'(m)))
-                | (cleanup_grant & (cleanup_key[9:8] == 2'(m)));
-
     zrwa_bank_insert u_insert (
-      .clk         (core_clk),
-      .scan_en     (scan_en),
-      .load        (load),
-      .load_keep   (load_keep),
-      .load_fields (load_fields),
-      .rd_out      (table_rd[m]),
-      .wd_in       (table_wd[m])
+      .keep   (insert_keep),
+      .fields (insert_word),
+      .rd_out (table_rd[m]),
+      .wd_in  (table_wd[m])
     );
   end
 

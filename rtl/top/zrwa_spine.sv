@@ -41,7 +41,6 @@ module zrwa_spine (
   logic [3:0]   granted;
   logic [3:0]   taken;
   logic [3:0]   waiting;
-  logic [191:0] walk_bus;
 
   // Flush start. The bank picked in one cycle is offered the merge's ready
   // in the next, round robin from the bank after the last one served.
@@ -98,12 +97,19 @@ module zrwa_spine (
   assign wlk_ready = bank_wlk_ready[wlk_bank];
   assign cln_ready = bank_cln_ready[cln_bank];
 
-  // Walk data
-  always_comb begin
-    walk_bus = 192'd0;
-    for (int bank = 0; bank < 4; bank++) begin
-      walk_bus = walk_bus | bank_wlk_rdata[192*bank +: 192];
-    end
+  // Walk data. Banks 0 and 1 lie west of the merge and banks 2 and 3 east of
+  // it, and each pair is ORed and registered on its own side, so that 192
+  // wires of each side cross over the merge rather than all four buses: with
+  // one register for the four, the spine over the merge had about 950 nets to
+  // carry against about 850 tracks (global routing of the top, second pass).
+  // The two registers load together, so their OR is the registered OR of the
+  // four buses, as before.
+  logic [191:0] walk_west;
+  logic [191:0] walk_east;
+
+  always_ff @(posedge clk) begin
+    walk_west <= bank_wlk_rdata[0 +: 192] | bank_wlk_rdata[192 +: 192];
+    walk_east <= bank_wlk_rdata[384 +: 192] | bank_wlk_rdata[576 +: 192];
   end
 
   always_ff @(posedge clk) begin
@@ -114,8 +120,6 @@ module zrwa_spine (
     end
   end
 
-  always_ff @(posedge clk) begin
-    wlk_rdata <= walk_bus;
-  end
+  assign wlk_rdata = walk_west | walk_east;
 
 endmodule
