@@ -47,10 +47,52 @@ lassign $::env(LAYERS) bottom top
 set_routing_layers -signal $bottom-$top -clock M4-$top
 global_route -allow_congestion
 
+# A swap stands only where both flavours draw every pin alike, since the
+# router's wires end on the old shapes. Some drive strengths draw their pins
+# apart between flavours (two opens in the merge's first trial). A refused
+# cell is left alone by the later repairs.
+proc pin_shapes {master} {
+  set shapes {}
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return [lsort $shapes]
+}
+set refused_cells [dict create]
+proc refuse_pin_changes {} {
+  set refused 0
+  foreach inst [$::block getInsts] {
+    set old [dict get $::before [$inst getName]]
+    if {$old eq [[$inst getMaster] getName]} {
+      continue
+    }
+    set old_master [[ord::get_db] findMaster $old]
+    if {[pin_shapes $old_master] ne [pin_shapes [$inst getMaster]]} {
+      $inst swapMaster $old_master
+      set_dont_touch [get_cells [$inst getName]]
+      dict set ::refused_cells [$inst getName] 1
+      incr refused
+    }
+  }
+  puts "eco: $refused swaps refused for pin shapes"
+  return $refused
+}
+
 report_worst_slack -max
 report_tns
-repair_timing -setup -setup_margin 3 -sequence vt_swap -match_cell_footprint -skip_pin_swap \
-  -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+# Setup, again after refusals, so that a path whose swap was refused is
+# repaired with another cell
+for {set round 1} {$round <= 3} {incr round} {
+  repair_timing -setup -setup_margin 3 -sequence vt_swap -match_cell_footprint -skip_pin_swap \
+    -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_size_down
+  if {[refuse_pin_changes] == 0} {
+    break
+  }
+}
 
 # Slew: the driver of every net over its limit takes the fastest flavour
 sta::redirect_string_begin
@@ -75,39 +117,68 @@ foreach name [lsort -unique $drivers] {
   }
 }
 puts "eco: [llength [lsort -unique $drivers]] drivers of nets over the slew limit"
+refuse_pin_changes
+
+# Hold: the cells on the data path of each endpoint that misses hold take the
+# slower RVT flavour where the setup slack at their output keeps 30 ps. The
+# bank's misses of a few ps on input-port paths (second pass) had no other
+# repair that leaves the wires as they are.
+set hold_swaps 0
+for {set round 1} {$round <= 3} {incr round} {
+  # The cells on each failing path's data arrival, read from the report (a
+  # path object held across the resizer's edits crashed the session), are
+  # gathered first and swapped after
+  set chosen [dict create]
+  sta::redirect_string_begin
+  report_checks -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1 -format full
+  set report [sta::redirect_string_end]
+  set in_data 0
+  foreach line [split $report "\n"] {
+    if {[string match "*clock network delay*" $line] || [string match "*input external delay*" $line]} {
+      set in_data 1
+      continue
+    }
+    if {[string match "*data arrival time*" $line]} {
+      set in_data 0
+      continue
+    }
+    if {!$in_data || ![regexp {\s(\S+)/(\S+) \((\S+)\)\s*$} $line -> name pin master]} {
+      continue
+    }
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG|fake|zrwa_)} $master]} {
+      continue
+    }
+    if {[dict exists $::refused_cells $name] || [dict exists $chosen $name]} {
+      continue
+    }
+    if {![regexp {^(.*)_ASAP7_75t_(L|SL)$} $master -> base]} {
+      continue
+    }
+    set out [get_pins -quiet [string map {[ \\[ ] \\]} "$name/$pin"]]
+    if {$out eq "" || [get_property $out direction] ne "output" || [get_property $out slack_max] < 30} {
+      continue
+    }
+    dict set chosen $name ${base}_ASAP7_75t_R
+  }
+  dict for {name master} $chosen {
+    set slower [lindex [get_lib_cells -quiet */$master] 0]
+    if {$slower ne ""} {
+      replace_cell [get_cells [string map {[ \\[ ] \\]} $name]] $slower
+      incr hold_swaps
+    }
+  }
+  if {[dict size $chosen] == 0} {
+    break
+  }
+}
+puts "eco: $hold_swaps hold swaps to RVT"
+refuse_pin_changes
 
 report_worst_slack -max
 report_tns
 report_worst_slack -min
 report_check_types -max_slew -violators
 
-# A swap stands only where both flavours draw every pin alike, since the
-# router's wires end on the old shapes. Some drive strengths draw their pins
-# apart between flavours (two opens in the merge's first trial).
-proc pin_shapes {master} {
-  set shapes {}
-  foreach mterm [$master getMTerms] {
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        lappend shapes [list [$mterm getName] [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-      }
-    }
-  }
-  return [lsort $shapes]
-}
-set refused 0
-foreach inst [$block getInsts] {
-  set old [dict get $before [$inst getName]]
-  if {$old eq [[$inst getMaster] getName]} {
-    continue
-  }
-  set old_master [[ord::get_db] findMaster $old]
-  if {[pin_shapes $old_master] ne [pin_shapes [$inst getMaster]]} {
-    $inst swapMaster $old_master
-    incr refused
-  }
-}
-puts "eco: $refused swaps refused for pin shapes"
 
 # Anything but a flavour swap would need the router again. The swaps are
 # written out and made on a fresh copy of the routed database by

@@ -33,8 +33,15 @@ foreach blockage [[ord::get_db_block] getBlockages] {
     set_global_routing_region_adjustment $area -layer $layer -adjustment $adjustment
   }
 }
-set overflow [expr {$::env(OVERFLOW) eq "allow" ? "-allow_congestion" : ""}]
-global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose {*}$overflow
+# A build that routes on with overflow (the top, flow/levels.mk) stops the
+# congestion iterations at 5: on the top, 30 had not ended after 70 minutes,
+# and the overflow that is left does not go away by more of them
+if {$::env(OVERFLOW) eq "allow"} {
+  global_route -congestion_iterations 5 -congestion_report_file $::env(OUT)/congestion.rpt -verbose \
+    -allow_congestion
+} else {
+  global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion.rpt -verbose
+}
 
 # Repair on the global routes, rerouting only what it changed. Legalizing
 # and rerouting move some nets, so a second round repairs on the new routes.
@@ -42,7 +49,12 @@ estimate_parasitics -global_routing
 # Port budgets again with the routed clock wires in the mean arrival
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
-foreach round {1 2} {
+# A build that routes on with overflow skips the repair rounds on the global
+# routes: on the top, the first round had not ended after 45 minutes of
+# incremental rerouting over the overflowing routes (second pass). Its timing
+# stands as the clock-tree stage left it.
+set rounds [expr {$::env(OVERFLOW) eq "allow" ? {} : {1 2}}]
+foreach round $rounds {
   estimate_parasitics -global_routing
   global_route -start_incremental
   unset_case_analysis [get_ports {scan_en test_mode}]
@@ -50,7 +62,9 @@ foreach round {1 2} {
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 5 -repair_tns 100
   hold_cells
-  repair_timing -hold -hold_margin 10 -max_buffer_percent 40
+  # 20 ps of margin: the bank's input-port hold paths lost up to 10 ps
+  # between the global routes and the extracted wires (second pass)
+  repair_timing -hold -hold_margin 20 -max_buffer_percent 40
   detailed_placement
   global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/congestion_repair_$round.rpt
 }
@@ -58,14 +72,21 @@ foreach round {1 2} {
 # first full pass 251 bank pins left the stage over the slew limit (worst
 # 529.7 ps, an OR4x1 driving 17 loads). A last round repairs slew and load
 # alone on the new routes, with 15% margin for the detailed router's detours
-# (the merge's 12 pins missed by 1.4 ps).
-estimate_parasitics -global_routing
-global_route -start_incremental
-unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 15 -cap_margin 15
-set_case_analysis 0 [get_ports {scan_en test_mode}]
-detailed_placement
-global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/congestion_repair_3.rpt
+# (the merge's 12 pins missed by 1.4 ps). A build that routes on with
+# overflow skips it too.
+if {$::env(OVERFLOW) ne "allow"} {
+  estimate_parasitics -global_routing
+  global_route -start_incremental
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  repair_design -slew_margin 15 -cap_margin 15
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  # Legalizing an upsized flip-flop can move it tens of um from its leaf buffer
+  # (the bank's walk data registers, 55 um: 209.9 ps of clock slew at TT in the
+  # second pass), so the clock nets are repaired on the new routes as well
+  repair_clock_nets
+  detailed_placement
+  global_route -end_incremental -allow_congestion -congestion_report_file $::env(OUT)/congestion_repair_3.rpt
+}
 global_connect
 estimate_parasitics -global_routing
 report_check_types -max_slew -max_capacitance -violators

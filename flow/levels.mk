@@ -23,7 +23,7 @@ zrwa_top-a.density = 0.50
 # part of the run's record. An empty setting keeps a build's overflow an error
 # and the router's own limit.
 zrwa_top-a.overflow = allow
-zrwa_top-a.route_passes = 8
+zrwa_top-a.route_passes = 3
 
 zrwa_top-b.die = 548.736 214.656
 zrwa_top-b.layers = M2 M7

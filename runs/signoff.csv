@@ -3,31 +3,31 @@ zrwa_bank,bench_bank_updates_per_kcycle,972
 zrwa_bank,bench_lookup_latency_cycles,8
 zrwa_bank,bench_lookups_per_kcycle,4000
 zrwa_bank,bench_near_full_updates_per_kcycle,500
-zrwa_bank,cell_area_um2,3525.14
-zrwa_bank,core_area_um2,18644.4
+zrwa_bank,cell_area_um2,3404.23
+zrwa_bank,core_area_um2,18610.1
 zrwa_bank,die_area_um2,18936.7
 zrwa_bank,excepted_endpoints,0
 zrwa_bank,exceptions,4
-zrwa_bank,hold_slack_ns,-0.061985
+zrwa_bank,hold_slack_ns,0.001381
 zrwa_bank,period_ns,1.06665
-zrwa_bank,power_mw,31.4582
-zrwa_bank,setup_slack_ns,-0.109252
-zrwa_bank,synth_cells,19015
-zrwa_bank,timed_endpoints,15878
-zrwa_bank,wire_length_um,280208
+zrwa_bank,power_mw,31.423
+zrwa_bank,setup_slack_ns,0.002552
+zrwa_bank,synth_cells,18929
+zrwa_bank,timed_endpoints,14240
+zrwa_bank,wire_length_um,266963
 zrwa_merge-a,bench_bank_updates_per_kcycle,972
 zrwa_merge-a,bench_lookup_latency_cycles,8
 zrwa_merge-a,bench_lookups_per_kcycle,4000
 zrwa_merge-a,bench_near_full_updates_per_kcycle,500
-zrwa_merge-a,cell_area_um2,1006.22
-zrwa_merge-a,core_area_um2,4604.55
+zrwa_merge-a,cell_area_um2,1083.7
+zrwa_merge-a,core_area_um2,4581.42
 zrwa_merge-a,die_area_um2,4748.82
 zrwa_merge-a,excepted_endpoints,0
 zrwa_merge-a,exceptions,4
-zrwa_merge-a,hold_slack_ns,0.003529
+zrwa_merge-a,hold_slack_ns,0.014193
 zrwa_merge-a,period_ns,1.06665
-zrwa_merge-a,power_mw,6.52613
-zrwa_merge-a,setup_slack_ns,0.003162
+zrwa_merge-a,power_mw,6.52658
+zrwa_merge-a,setup_slack_ns,0.006986
 zrwa_merge-a,synth_cells,5253
 zrwa_merge-a,timed_endpoints,5348
-zrwa_merge-a,wire_length_um,45237.1
+zrwa_merge-a,wire_length_um,45635.8
