@@ -129,5 +129,35 @@ clocks. The stage column says where each figure comes from.
      - not routed
      - not read
      - not read
+   * - second-pass
+     - ``zrwa_merge-a`` (second build)
+     - GDS, signoff: PASS
+     - 7.0
+     - 0
+     - 14.2
+     - 0
+     - 0
+     - 7,596
+     - 54.9%
+   * - second-pass
+     - ``zrwa_bank`` (third build)
+     - GDS, signoff
+     - 2.6
+     - 0
+     - 1.4
+     - 0
+     - 0
+     - 23,381
+     - 53.4%
+   * - second-pass
+     - ``zrwa_top-a``
+     - routed with overflow (router stopped after four passes), final database
+     - -634.2 (extracted)
+     - -62,594.5
+     - -109.6 (extracted)
+     - 60,393
+     - 24,565 (router)
+     - not read
+     - not read
 
 Each run has a record of its own, named as the run.

@@ -10,13 +10,16 @@ a 3.648 um strip of the south edge away).
 
 ![Placed top level, revision A](runs/pictures/zrwa_top-a-place.png)
 
-The design is **not signed off**. Every level has full-size RTL, frozen at
-commit 128d48d, a passing bench with coverage and mutants in CI, and a
-placed database on its floorplan. The first full pass took the merge
-partition to GDS with a full `signoff run` that is open on one item (slew 1.4
-ps over on 12 pins), and the bank to GDS with a full run that fails setup,
-hold, slew and IR drop; the top did not get through global routing (the
-first full pass record says why).
+The design is **not signed off**. Every level has full-size RTL (frozen at
+commit 128d48d, with three changes since, each with its reason in the
+specification's RTL freeze), a passing bench with coverage and mutants in
+CI, and a GDS. In the second pass the merge partition signs off (`SIGNOFF
+PASS`), the bank's full `signoff run` passes every check but clock slew on
+six pins, and the top was routed with overflow: its global routing is still
+short of tracks over the merge, its detailed routing was stopped with
+24,565 violations, its clock tree clocks the top's registers up to 1,000 ps
+late, and it has had no full signoff run yet (the second pass record says
+why and what comes next).
 
 ## Targets and results
 
@@ -26,48 +29,46 @@ first full pass record says why).
 | updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full`, 32dbb91 |
 | lookup latency without contention | at most 8 cycles | 8 | bench `workload`, 32dbb91 |
 | coverage of lines and branches | 90% | top 99.7% and 99.4%, bank 99.3% and 98.7%, merge 100% and 99.4% | `signoff --only coverage`, 32dbb91 |
-| mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, bank 29/30 and 17/20, merge 27/30 and 19/20 | `signoff --only mutants`, 32dbb91 |
+| mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, bank 28/30 and 17/20, merge 27/30 and 19/20 | CI, d5af04e |
 | core clock at SS, placed | within about 5% | WNS -1.0 ps top, -10.9 ps bank, -4.4 ps merge | top placed timing, 7680fd3 |
-| core clock at SS, signed off | 0 ps | merge +3.2 ps; bank -109.3 ps; top not routed | first full pass, a82a0fb |
-| hold at SS and FF | 0 ps | merge +3.5 ps; bank -62.0 ps | first full pass |
-| insertion delay, skew (flat) | 600 ps, 100 ps | 889.9 ps, 258.6 ps at the clock-tree stage | first full pass |
-| static IR drop | 3% per rail (1% in a partition) | merge 0.36%, bank 2.79% (VSS) | first full pass |
-| power on the workload | none | merge 6.53 mW, bank 31.5 mW | first full pass |
+| core clock at SS, signed off | 0 ps | merge +7.0 ps, bank +2.6 ps; top -634.2 ps extracted, no signoff run | second pass, d5af04e |
+| hold at SS and FF | 0 ps | merge +14.2 ps, bank +1.4 ps; top -109.6 ps extracted | second pass, d5af04e |
+| insertion delay, skew (flat) | 600 ps, 100 ps | 889.9 ps, 258.6 ps at the clock-tree stage; not measured on final layouts | first full pass |
+| static IR drop | 3% per rail (1% in a partition) | merge 0.35%, bank 0.60% | second pass, d5af04e |
+| power on the workload | none | merge 6.53 mW, bank 31.4 mW | second pass, d5af04e |
 | SLVT share | at most 25% of cells | 2.9% bank, 3.1% merge, 2.0% top | `make check-shares` on placed databases |
 | starting utilization | bank 52%, merge 50% | 52.1% bank, 50.3% merge | `make check-shares` |
-| DRC, LVS, equivalence, gate simulation | clean | merge and bank clean; top not run | first full pass |
+| DRC, LVS, equivalence, gate simulation | clean | merge and bank clean; top: 24,565 router violations, signoff not run | second pass, d5af04e |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure:
 
-- `zrwa_merge:electrical:slew/func/SS` and `/shift/SS`: 12 pins at 321.4 ps
-  against 320 ps.
-- `flat_timing`: at the clock-tree stage, -180.6 ps setup between banks
-  through the spine's flush-start round-robin, and hold misses of up to
-  -130.9 ps.
-- `clock_tree`: 889.9 ps insertion and 258.6 ps skew, because the top's tree
-  puts its own registers late.
-- `zrwa_bank:slack:*`: -109.3 ps on the drain path into the insert
-  registers, an RTL change (the open candidate of the RTL freeze), and
-  -62.0 ps of hold on scan paths at FF.
-- `zrwa_bank:electrical:*`, `zrwa_bank:clocks:*`: slew on 251 pins (worst
-  529.7 ps) and 1.9 ps of clock slew over on one pin.
-- `zrwa_bank:ir:drop/VSS`: 2.79% against the partition's 1%.
-- `zrwa_top_layout`: the top's global routing overflows where the
-  partitions' abstracts obstruct their own pin cells, and in the spine over
-  the merge.
+- `zrwa_top_layout`: the top's global routing overflows by 60,393 where its
+  nets cross over the merge, and its detailed routing was stopped after four
+  passes with 24,565 violations; no full signoff run of the top yet.
+- `clock_tree`: the top's stock tree balances its registers against the
+  partitions' views with 22 delay buffers and clocks them at 850 to
+  1,000 ps; the first pass measured 889.9 ps insertion and 258.6 ps skew
+  flat.
+- `flat_timing`: measured only at the first pass's clock-tree stage.
+- `zrwa_bank:clocks:slew/*`: clock slew 83.9 ps against 60 ps at TT on six
+  pins; the flow repairs clock nets to the Liberty limit, not to 60 ps.
 
-`tb/pending` is empty. The scan shift simulation and the four-state reset
-simulation pass.
+One bank mutant of the current draw survives and still wants a test
+(`tb/README.rst`). `tb/pending` is empty. The scan shift simulation and the four-state reset
+simulation passed on the first pass's netlists and were not rerun since.
 
 ## RTL freeze
 
 The RTL is frozen at commit 128d48d (the specification, section RTL
 freeze). From then on a change to the RTL needs a reason from a report, a
-review finding or a failing test, named in its commit. One change has been
-made since: the spine's flush-start selection is registered, for the
--180.6 ps bank-to-bank path of the flat timing check.
+review finding or a failing test, named in its commit. Three changes have
+been made since: the spine's flush-start selection is registered (a
+-180.6 ps bank-to-bank path in flat timing), the bank's drain loads its
+insert fields into one register set (setup -109.3 ps at signoff), and the
+spine ORs and registers the walk data per side of the merge (top global
+routing short of tracks over the merge).
 
 ## Layout of the repository
 
@@ -112,6 +113,10 @@ writes the partitions' views one corner a session and runs the full
 `signoff run` on each level. The stages can be run one at a time:
 
     make synth|floorplan|place|timing|cts|grt|route|eco|final|gds|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b
+
+After a full signoff run, `python3 flow/record_figures.py NAME` writes that
+run's main figures into `runs/signoff.csv`, which signoff's `record` check
+holds the next run to.
 
 `make checks` runs the flat timing, clock and shares checks on the signoff
 runs' layouts and parasitics, and `make simchecks` the scan shift and reset
