@@ -31,3 +31,19 @@ zrwa_merge-a,setup_slack_ns,0.006986
 zrwa_merge-a,synth_cells,5253
 zrwa_merge-a,timed_endpoints,5348
 zrwa_merge-a,wire_length_um,45635.8
+zrwa_top-a,bench_bank_updates_per_kcycle,972
+zrwa_top-a,bench_lookup_latency_cycles,8
+zrwa_top-a,bench_lookups_per_kcycle,4000
+zrwa_top-a,bench_near_full_updates_per_kcycle,500
+zrwa_top-a,cell_area_um2,3695.58
+zrwa_top-a,core_area_um2,118876
+zrwa_top-a,die_area_um2,119791
+zrwa_top-a,excepted_endpoints,28
+zrwa_top-a,exceptions,8
+zrwa_top-a,hold_slack_ns,-0.109594
+zrwa_top-a,period_ns,1.06665
+zrwa_top-a,power_mw,138.915
+zrwa_top-a,setup_slack_ns,-0.63417
+zrwa_top-a,synth_cells,13059
+zrwa_top-a,timed_endpoints,19096
+zrwa_top-a,wire_length_um,490409

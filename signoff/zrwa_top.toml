@@ -1,6 +1,8 @@
 include = ["signoff/zrwa_top.limits.toml", "signoff/zrwa_top-$revision.sources.toml"]
 name = "zrwa_top-$revision"
 design = "design.json"
+# One source drives both clocks, with rising edges aligned every second core_clk edge
+related_clocks = [["axi_clk", "core_clk"]]
 
 [vars]
 revision = "a"
@@ -17,6 +19,17 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps in scan flip-flops at the floorplan and stitches the chains after global placement"
+
+# Fields that the interface document fixes at zero
+[[allow]]
+what = "constant_output"
+names = ["rsp_data[68]", "rsp_data[69]", "rsp_data[70]", "rsp_data[71]", "rsp_data[72]", "rsp_data[73]", "rsp_data[95]"]
+reason = "response bits 73:68 are zero, and no kind code reaches bit 95 (the interface document, response contents)"
+
+[[allow]]
+what = "constant_output"
+names = ["axil_bresp[0]", "axil_rresp[0]"]
+reason = "the slave answers only OKAY or SLVERR, whose codes differ in bit 1 alone"
 
 # Inputs without a load
 [[allow]]
@@ -38,6 +51,25 @@ names = ["axil_wdata[2]", "axil_wdata[3]", "axil_wdata[4]", "axil_wdata[5]", "ax
   "axil_wdata[26]", "axil_wdata[27]", "axil_wdata[28]", "axil_wdata[29]", "axil_wdata[30]", "axil_wdata[31]",
   "axil_wstrb[1]", "axil_wstrb[2]", "axil_wstrb[3]"]
 reason = "the only writable fields are CONTROL bit 0 and CLEAR bits 1:0, all in byte 0 (register map in the interface document)"
+
+# Clock domains and resets
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n"]
+to = ["u_core_reset_sync.stage_first"]
+reason = "two-stage reset synchronizer, assertion and release on a clock edge (the specification, resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["axi_rst_n"]
+to = ["u_axi_reset_sync.stage_first"]
+reason = "two-stage reset synchronizer, assertion and release on a clock edge (the specification, resets)"
+
+[[crossing]]
+scheme = "static"
+from = ["u_bank_*.res_status"]
+to = ["u_dispatch.flush_busy_seen"]
+reason = "a bank's upper status bit is a constant 0, so its view has no timing arc for it"
 
 [[mode]]
 name = "func"

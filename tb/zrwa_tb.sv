@@ -42,6 +42,7 @@ module zrwa_tb;
     logic        completion_sent;
     logic        done;
     logic [31:0] last_cycle;
+    logic [31:0] accept_cycle;
   } flush_t;
 
   typedef struct packed {
@@ -220,6 +221,16 @@ module zrwa_tb;
   int latency_measured;
   int reset_open_worst;
   int deadline_flush[int];
+  int control_flush;
+  int control_delay;
+  int bound_flush[int];
+  int bound_excess;
+  int timing_start;
+  int timing_length;
+  int timing_base;
+  logic timing_again;
+  int timing_reference[$];
+  int timing_compared;
   int either_zero;
   int either_entry;
   int in_place;
@@ -339,6 +350,17 @@ module zrwa_tb;
              core_resets, axi_resets, axi_aborted, in_place);
     $display("LOOKUPs of zones in cleanup: %0d lanes found the entry, %0d found the word cleared", either_entry,
              either_zero);
+    if (timing_length > 0) begin
+      $display("repeated sequence: %0d responses at the cycles of its first run", timing_compared);
+      if (timing_compared != timing_length) begin
+        $display("ERROR cycle %0d: repeated sequence: %0d of %0d responses compared", cycle, timing_compared,
+                 timing_length);
+        errors = errors + 1;
+      end
+    end
+    if (bound_excess > -(1 << 30)) begin
+      $display("FLUSHes of one-word bursts done at most %0d cycles later than the control's", bound_excess);
+    end
     if (errors + monitor_errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -460,6 +482,15 @@ module zrwa_tb;
     end
     foreach (stale[position]) begin
       deadline_flush.delete(stale[position]);
+    end
+    stale.delete();
+    foreach (bound_flush[index]) begin
+      if (index < core_floor) begin
+        stale.push_back(index);
+      end
+    end
+    foreach (stale[position]) begin
+      bound_flush.delete(stale[position]);
     end
     for (int zone = 0; zone < ZONES; zone++) begin
       zone_flush[zone] = -1;
@@ -596,6 +627,27 @@ module zrwa_tb;
     end
     flushes[index].done = 1'b1;
     zone_flush[zone] = -1;
+
+    // a one-word burst's FLUSH against the control's
+    if (index == control_flush) begin
+      control_delay = cycle - int'(flushes[index].accept_cycle);
+    end
+    if (bound_flush.exists(index)) begin
+      int delay;
+      delay = cycle - int'(flushes[index].accept_cycle);
+      if (control_delay < 0) begin
+        fail($sformatf("FLUSH_DONE of zone %0d: no control FLUSH has been measured", zone));
+      end else begin
+        if (delay - control_delay > bound_excess) begin
+          bound_excess = delay - control_delay;
+        end
+        if (delay > control_delay + bound_flush[index]) begin
+          fail($sformatf("FLUSH command %0d done %0d cycles after its accept, the control took %0d: its in-flight entries of one word did not retire together",
+                         index, delay, control_delay));
+        end
+      end
+      bound_flush.delete(index);
+    end
   endtask
 
   task automatic check_response();
@@ -647,6 +699,22 @@ module zrwa_tb;
     if (item.kind == zrwa_pkg::KIND_LOOKUP && item.status == zrwa_pkg::STATUS_OK && cycle >= lookup_window_start
         && cycle < lookup_window_end) begin
       lookup_lanes = lookup_lanes + $countones(item.mask);
+    end
+
+    // response times of a repeated sequence, from its first acceptance
+    if (int'(item.index) >= timing_start && int'(item.index) < timing_start + timing_length) begin
+      int position;
+      position = int'(item.index) - timing_start;
+      if (!timing_again) begin
+        timing_reference.push_back(cycle - timing_base);
+      end else if (position >= timing_reference.size()) begin
+        fail($sformatf("command %0d: no first run of the repeated sequence to compare with", item.index));
+      end else if (cycle - timing_base != timing_reference[position]) begin
+        fail($sformatf("command %0d: answered %0d cycles after the sequence began, %0d the first time", item.index,
+                       cycle - timing_base, timing_reference[position]));
+      end else begin
+        timing_compared = timing_compared + 1;
+      end
     end
   endtask
 
@@ -831,6 +899,9 @@ module zrwa_tb;
     end
     accepted.push_back(item);
     accept_cycle.push_back(cycle);
+    if (int'(item.index) == timing_start) begin
+      timing_base = cycle;
+    end
     if (item.kind == zrwa_pkg::KIND_UPDATE && update_window_bank == int'(item.data[7:6]) && cycle >= update_window_start
         && cycle < update_window_end) begin
       update_count = update_count + 1;
@@ -843,6 +914,7 @@ module zrwa_tb;
         fail($sformatf("FLUSH of zone %0d accepted while the bench still waits for its last FLUSH_DONE", zone));
       end
       flushes[int'(item.index)].accepted = 1'b1;
+      flushes[int'(item.index)].accept_cycle = cycle;
       zone_flush[zone] = int'(item.index);
       bank_walks[zone[1:0]].push_back(int'(item.index));
       for (int sector = 0; sector < SECTORS; sector++) begin
@@ -1273,6 +1345,21 @@ module zrwa_tb;
       MARK_FLUSH_DEADLINE: begin
         deadline_flush[int'(record[239:224]) + int'(record[223:208])] = int'(record[239:224]);
       end
+      MARK_FLUSH_CONTROL: begin
+        control_flush = int'(record[239:224]);
+        control_delay = -1;
+      end
+      MARK_FLUSH_BOUND: begin
+        bound_flush[int'(record[239:224])] = int'(record[223:208]);
+      end
+      MARK_TIMING_FIRST, MARK_TIMING_AGAIN: begin
+        timing_start = int'(record[239:224]);
+        timing_length = int'(record[223:208]);
+        timing_again = record[247:244] == MARK_TIMING_AGAIN;
+        if (!timing_again) begin
+          timing_reference.delete();
+        end
+      end
       default: begin
         while (!(stream.size() == 0 && !holding && accepted.size() == 0)) @(posedge core_clk);
         $display("FIGURE lookup_latency_cycles %0d", latency_worst);
@@ -1442,6 +1529,14 @@ module zrwa_tb;
     latency_worst = 0;
     latency_measured = 0;
     reset_open_worst = 0;
+    control_flush = -1;
+    control_delay = -1;
+    timing_start = -1;
+    timing_length = 0;
+    timing_base = 0;
+    timing_again = 1'b0;
+    timing_compared = 0;
+    bound_excess = -(1 << 30);
     either_zero = 0;
     either_entry = 0;
     in_place = 0;

@@ -47,6 +47,10 @@ package zrwa_tb_pkg;
   localparam logic [3:0] MARK_UPDATE_WINDOW = 4'd2;
   localparam logic [3:0] MARK_LATENCY_FIGURE = 4'd4;
   localparam logic [3:0] MARK_FLUSH_DEADLINE = 4'd6;
+  localparam logic [3:0] MARK_FLUSH_CONTROL = 4'd8;
+  localparam logic [3:0] MARK_FLUSH_BOUND = 4'd10;
+  localparam logic [3:0] MARK_TIMING_FIRST = 4'd12;
+  localparam logic [3:0] MARK_TIMING_AGAIN = 4'd14;
 
   // Sizes
   localparam int MAX_RECORDS = 65536;
