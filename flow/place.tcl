@@ -7,8 +7,16 @@ read_sdc $::env(SDC)
 lassign $::env(LAYERS) bottom top
 set_routing_layers -signal $bottom-$top
 
+set port_registers {}
+if {$::env(LEVEL) eq "zrwa_top"} {
+  source flow/place_port_registers.tcl
+}
+
 # Global placement, timing-driven, with the pins where the floorplan put them
 global_placement -skip_io -density $::env(DENSITY) -timing_driven -routability_driven
+foreach inst $port_registers {
+  $inst setPlacementStatus PLACED
+}
 
 # Scan chains by location, then the scan flip-flops' inputs are all driven
 source flow/scan_stitch.tcl

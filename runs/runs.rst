@@ -160,4 +160,25 @@ clocks. The stage column says where each figure comes from.
      - not read
      - not read
 
+   * - top-signoff
+     - ``zrwa_top-a`` (second pass database)
+     - full signoff run
+     - -634.2
+     - -62,100 (507 endpoints)
+     - -109.6
+     - 60,393
+     - 14 DRC rules, 28 shorts
+     - 21,647
+     - not read
+   * - top-signoff
+     - ``zrwa_top-a``, port registers held (trial)
+     - placement, global route of the placed database
+     - -51.6
+     - -2,036.2
+     - not run
+     - 47,675
+     - not run
+     - not read
+     - not read
+
 Each run has a record of its own, named as the run.

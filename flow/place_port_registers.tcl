@@ -1,0 +1,159 @@
+# West port registers beside their pins
+#
+# Global placement pulls the command input registers towards the banks that
+# they feed, and in the second pass it put 122 of them east of the merge, so
+# that their 128 input nets and most of the decode crossed the spine over the
+# merge twice. Each register next to a west pin is placed in the row nearest
+# its pin and held through global placement; place.tcl releases them after it.
+
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+
+proc is_flop {inst} {
+  regexp {^(SDF|DFF)} [[$inst getMaster] getName]
+}
+
+# Flip-flops that a port reaches through at most two cells, data pins only
+proc flops_after {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    if {[is_flop $inst]} {
+      if {[[$iterm getMTerm] getName] eq "D"} {
+        lappend found $inst
+      }
+    } elseif {$depth > 0} {
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend found {*}[flops_after [$output getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+proc flops_before {net depth} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[is_flop $inst]} {
+      lappend found $inst
+    } elseif {$depth > 0 && ![[$inst getMaster] isBlock]} {
+      foreach input [$inst getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          lappend found {*}[flops_before [$input getNet] [expr {$depth - 1}]]
+        }
+      }
+    }
+  }
+  return $found
+}
+
+# Target height of each register: the mean of its west pins
+set targets [dict create]
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match cmd_* $name] && ![string match rsp_* $name]} {
+    continue
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set pin_y [[$bterm getBBox] yCenter]
+  if {[$bterm getIoType] eq "INPUT"} {
+    set flops [flops_after $net 2]
+  } else {
+    set flops [flops_before $net 1]
+  }
+  foreach inst [lsort -unique $flops] {
+    dict lappend targets [$inst getName] $pin_y
+  }
+}
+
+# Rows by height, with what the floorplan put in them (taps)
+set rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  lappend rows [list [$box yMin] [$box xMin] [$box xMax] $row]
+}
+set rows [lsort -integer -index 0 $rows]
+set row_height [expr {[lindex $rows 1 0] - [lindex $rows 0 0]}]
+set taken [dict create]
+foreach inst [$block getInsts] {
+  if {![$inst isPlaced] || [[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  dict lappend taken [$box yMin] [list [$box xMin] [$box xMax]]
+}
+
+# Free x in a row, from the west end of the band onwards
+set band_west [expr {round(1.0 * $dbu)}]
+set band_east [expr {round(16.0 * $dbu)}]
+proc free_x {y x_min width} {
+  set x $x_min
+  set moved 1
+  while {$moved} {
+    set moved 0
+    if {[dict exists $::taken $y]} {
+      foreach span [dict get $::taken $y] {
+        lassign $span west east
+        if {$x < $east && $x + $width > $west} {
+          set x $east
+          set moved 1
+        }
+      }
+    }
+  }
+  return $x
+}
+
+set order {}
+dict for {name heights} $targets {
+  lappend order [list [expr {[tcl::mathop::+ {*}$heights] / [llength $heights]}] $name]
+}
+set held 0
+foreach item [lsort -integer -index 0 $order] {
+  lassign $item target name
+  set inst [$block findInst $name]
+  set width [[$inst getMaster] getWidth]
+  set base [expr {int(round(($target - [lindex $rows 0 0]) / double($row_height)))}]
+  set done 0
+  foreach offset {0 1 -1 2 -2 3 -3 4 -4 5 -5 6 -6 7 -7 8 -8} {
+    set index [expr {$base + $offset}]
+    if {$index < 0 || $index >= [llength $rows]} {
+      continue
+    }
+    lassign [lindex $rows $index] y row_west row_east row
+    set site [[$row getSite] getWidth]
+    set start [expr {$row_west + int(ceil(($band_west - $row_west) / double($site))) * $site}]
+    set x [free_x $y [expr {max($start, $row_west)}] $width]
+    set x [expr {$row_west + int(ceil(($x - $row_west) / double($site))) * $site}]
+    if {$x + $width > min($band_east, $row_east)} {
+      continue
+    }
+    $inst setOrient [$row getOrient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    dict lappend taken $y [list $x [expr {$x + $width}]]
+    lappend ::port_registers $inst
+    incr held
+    set done 1
+    break
+  }
+  if {!$done} {
+    error "no room beside the west pins for $name"
+  }
+}
+puts "port registers: $held held beside the west pins"

@@ -15,11 +15,12 @@ commit 128d48d, with three changes since, each with its reason in the
 specification's RTL freeze), a passing bench with coverage and mutants in
 CI, and a GDS. In the second pass the merge partition signs off (`SIGNOFF
 PASS`), the bank's full `signoff run` passes every check but clock slew on
-six pins, and the top was routed with overflow: its global routing is still
+six pins (`SIGNOFF OPEN`), and the top was routed with overflow and has had
+its first full `signoff run` (`SIGNOFF FAIL`): its global routing is still
 short of tracks over the merge, its detailed routing was stopped with
-24,565 violations, its clock tree clocks the top's registers up to 1,000 ps
-late, and it has had no full signoff run yet (the second pass record says
-why and what comes next).
+24,565 violations, and its clock tree clocks the top's registers up to
+1,030 ps late (the second pass and top signoff records say why and what
+comes next).
 
 ## Targets and results
 
@@ -29,35 +30,42 @@ why and what comes next).
 | updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full`, 32dbb91 |
 | lookup latency without contention | at most 8 cycles | 8 | bench `workload`, 32dbb91 |
 | coverage of lines and branches | 90% | top 99.7% and 99.4%, bank 99.3% and 98.7%, merge 100% and 99.4% | `signoff --only coverage`, 32dbb91 |
-| mutants caught | 85% of 30, 70% of 20 | top 27/30 and 16/20, bank 28/30 and 17/20, merge 27/30 and 19/20 | CI, d5af04e |
+| mutants caught | 85% of 30, 70% of 20 | top 27/30 and 17/20, bank 28/30 and 17/20 | `signoff --only mutants` with the bench's new checks (merge 27/30 and 19/20 at d5af04e) |
 | core clock at SS, placed | within about 5% | WNS -1.0 ps top, -10.9 ps bank, -4.4 ps merge | top placed timing, 7680fd3 |
-| core clock at SS, signed off | 0 ps | merge +7.0 ps, bank +2.6 ps; top -634.2 ps extracted, no signoff run | second pass, d5af04e |
-| hold at SS and FF | 0 ps | merge +14.2 ps, bank +1.4 ps; top -109.6 ps extracted | second pass, d5af04e |
-| insertion delay, skew (flat) | 600 ps, 100 ps | 889.9 ps, 258.6 ps at the clock-tree stage; not measured on final layouts | first full pass |
-| static IR drop | 3% per rail (1% in a partition) | merge 0.35%, bank 0.60% | second pass, d5af04e |
-| power on the workload | none | merge 6.53 mW, bank 31.4 mW | second pass, d5af04e |
-| SLVT share | at most 25% of cells | 2.9% bank, 3.1% merge, 2.0% top | `make check-shares` on placed databases |
-| starting utilization | bank 52%, merge 50% | 52.1% bank, 50.3% merge | `make check-shares` |
-| DRC, LVS, equivalence, gate simulation | clean | merge and bank clean; top: 24,565 router violations, signoff not run | second pass, d5af04e |
+| core clock at SS, signed off | 0 ps | merge +7.0 ps, bank +2.6 ps, top -634.2 ps | second pass, d5af04e; top signoff run |
+| hold at SS and FF | 0 ps | merge +14.2 ps, bank +1.4 ps, top -109.6 ps | second pass, d5af04e; top signoff run |
+| insertion delay, skew (flat) | 600 ps, 100 ps | 1,029.5 ps, 426.0 ps | `make check-clock-tree` on the final layouts, top signoff run |
+| flat setup and hold | 0 ps | setup -715.2 ps at SS, hold -211.5 ps at SS and -109.6 ps at FF | `make check-flat-timing` on the final layouts, top signoff run |
+| static IR drop | 3% per rail (1% in a partition) | merge 0.35%, bank 0.60%, top passes | second pass, d5af04e; top signoff run |
+| power on the workload | none | merge 6.53 mW, bank 31.4 mW, chip 138.9 mW | second pass, d5af04e; top signoff run |
+| SLVT share | at most 25% of cells | 4.0% of the chip (bank 3.6%, merge 3.3%, top 5.7%) | `make check-shares` on the final databases, top signoff run |
+| starting utilization | bank 52%, merge 50% | 51.6% bank, 50.7% merge (misses by 0.2 points) | `make check-shares`, second pass builds |
+| DRC, LVS, equivalence, gate simulation | clean | merge and bank clean; top: DRC markers of 14 rules, 28 shorts, equivalence and gate simulation pass | second pass, d5af04e; top signoff run |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure:
 
-- `zrwa_top_layout`: the top's global routing overflows by 60,393 where its
-  nets cross over the merge, and its detailed routing was stopped after four
-  passes with 24,565 violations; no full signoff run of the top yet.
-- `clock_tree`: the top's stock tree balances its registers against the
-  partitions' views with 22 delay buffers and clocks them at 850 to
-  1,000 ps; the first pass measured 889.9 ps insertion and 258.6 ps skew
-  flat.
-- `flat_timing`: measured only at the first pass's clock-tree stage.
+- `zrwa_top_layout` and the top's rows (`zrwa_top-a:routing`, `drc`, `lvs`,
+  `slack`, `clocks`, `electrical`, `levels`): the top's global routing
+  overflows by 60,393 where its nets cross over the merge, its detailed
+  routing was stopped with 24,565 violations, and its repair rounds on the
+  global routes are skipped. Holding the west port registers beside their
+  pins (now in the flow) cut the placed overflow by 16%, which is not yet
+  enough, and has not been carried to routing.
+- `clock_tree` and `flat_timing`: the top's stock tree clocks its registers
+  at 819 to 1,030 ps against the partitions' 604 to 851 ps, so flat insertion
+  is 1,029.5 ps and skew 426.0 ps, and most flat setup and hold misses follow.
 - `zrwa_bank:clocks:slew/*`: clock slew 83.9 ps against 60 ps at TT on six
-  pins; the flow repairs clock nets to the Liberty limit, not to 60 ps.
+  pins, on two leaves whose flip-flops lie far from their leaf buffer.
+- `utilization`: the merge starts at 50.7%.
+- `scan_shift`: the scan shift simulation passed on the merge's final
+  netlist and did not run on the bank's and the top's, whose chain log was
+  lost from the build cache.
 
-One bank mutant of the current draw survives and still wants a test
-(`tb/README.rst`). `tb/pending` is empty. The scan shift simulation and the four-state reset
-simulation passed on the first pass's netlists and were not rerun since.
+The four-state reset simulation passes on the RTL. Mutant survivors that
+still want a test, and those that no port test reaches, are listed in
+`tb/README.rst`. `tb/pending` is empty.
 
 ## RTL freeze
 
