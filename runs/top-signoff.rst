@@ -148,4 +148,6 @@ but the drawn bank mutant 30 cuts a single pair of in-flight places that no
 run reaches, and it still survives. ``signoff --only mutants`` read bank 28 of
 30 and 17 of 20 with the final case files, and top 27 of 30 and 17 of 20 with
 an earlier ``workload`` case file (its one-word FLUSHes 10 commands into the
-LOOKUP stream, not 40). The merge's mutants were not rerun.
+LOOKUP stream, not 40). CI at commit b2f5882, with the final case files,
+read top 27 of 30 and 17 of 20, bank 28 of 30 and 17 of 20, and merge 27 of
+30 and 19 of 20, and passed in 14 minutes on a clean clone.

@@ -30,7 +30,7 @@ comes next).
 | updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full`, 32dbb91 |
 | lookup latency without contention | at most 8 cycles | 8 | bench `workload`, 32dbb91 |
 | coverage of lines and branches | 90% | top 99.7% and 99.4%, bank 99.3% and 98.7%, merge 100% and 99.4% | `signoff --only coverage`, 32dbb91 |
-| mutants caught | 85% of 30, 70% of 20 | top 27/30 and 17/20, bank 28/30 and 17/20 | `signoff --only mutants` with the bench's new checks (merge 27/30 and 19/20 at d5af04e) |
+| mutants caught | 85% of 30, 70% of 20 | top 27/30 and 17/20, bank 28/30 and 17/20, merge 27/30 and 19/20 | CI, b2f5882 |
 | core clock at SS, placed | within about 5% | WNS -1.0 ps top, -10.9 ps bank, -4.4 ps merge | top placed timing, 7680fd3 |
 | core clock at SS, signed off | 0 ps | merge +7.0 ps, bank +2.6 ps, top -634.2 ps | second pass, d5af04e; top signoff run |
 | hold at SS and FF | 0 ps | merge +14.2 ps, bank +1.4 ps, top -109.6 ps | second pass, d5af04e; top signoff run |
