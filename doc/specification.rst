@@ -942,4 +942,13 @@ path ran from the one pair at the west port to the queues under banks 2 and
 3 and back through their head selection (-35.9 ps with ideal clocks, about
 240 ps of it in the wire out to the queues). The copies load the same values
 in every cycle, synthesis keeps them apart, and the placer sets each beside
-its queue.
+its queue. The fifth reads each return queue's two candidate entries, the
+head and the one after it, by the registered head pointer alone, and lets the
+release pick one of them: through the head pointer's adder and the
+eight-to-one read, the release set the worst path of both routed tops in
+their signoff runs of the patch run (-133.9 and -138.7 ps at SS into the
+response register, three builds missed it), and the change takes the adder
+and the read off it. The queue's outputs are the same function of its
+registers and inputs as before (a combinational equivalence proof with the
+registers cut, in the record of the run that first built it), and the top's
+bench passes unchanged.

@@ -39,6 +39,8 @@ module zrwa_return_queue
   logic [WIDTH-1:0] stored [DEPTH];
   logic [WIDTH-1:0] result;
   logic [WIDTH-1:0] source;
+  logic [WIDTH-1:0] stored_first;
+  logic [WIDTH-1:0] stored_second;
 
   // A bank answers only OK or BUSY, and its timing view has no arc to the
   // constant upper status bit, so it is not stored
@@ -66,10 +68,17 @@ module zrwa_return_queue
     assign stored[index] = data;
   end
 
-  // Oldest result not yet taken
+  // Oldest result not yet taken. The release comes late in the cycle (from
+  // the response side's copies of its valid and ready history), so both
+  // candidate entries are read by the registered head alone, and the release
+  // only picks one of the two: taken through the head pointer's adder and the
+  // eight-to-one read, it set the top's worst path (into the response
+  // register, -133.9 ps at SS in the patch run's signoff of revision A).
   assign head_read = head + 3'(result_release);
+  assign stored_first = stored[head];
+  assign stored_second = stored[head + 3'd1];
   assign held = result_release ? holds_two : holds_one;
-  assign source = held ? stored[head_read] : result;
+  assign source = held ? (result_release ? stored_second : stored_first) : result;
   assign source_valid = held | res_valid;
   assign {source_status, source_last, source_lane_mask, source_entries} = source;
 
