@@ -901,6 +901,16 @@ sinks see more than 70 ps at SS gets a larger driver, or, where its wire
 sets the slew, copies of its buffer beside its far sinks, so that no clock
 pin exceeds the 60 ps limit at TT.
 
+One branch is skewed on purpose. The response register's clock gate sits
+on the register tree with fewer levels than the free registers below it, and
+its sinks came 23 to 29 ps before the register mean; its worst path starts
+at the return queues' release, clocked at about the mean, and lost about
+66 ps to that skew after the derates. The patch stage therefore puts delay
+cells ahead of that gate until its sinks' mean is 40 ps after the register
+mean, on the extracted wires. The response register is a port register, and
+the port registers stay within 5% of the period (53.3 ps) of their mean at
+every corner, which leaves the offset inside the port budget.
+
 Power
 ~~~~~
 

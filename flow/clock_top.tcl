@@ -414,3 +414,50 @@ proc recover_feeds {} {
   }
   return $feeds
 }
+
+# The response register's gated branch clocked a set offset after the
+# register mean, by delay cells at its clock gate's clock pin. The stock
+# tree gives a gated branch fewer levels than the free registers' tree: on
+# the patch run's routed top A the response register's sinks read 573.4 to
+# 597.4 ps at SS against a mean of 602.3 ps, and its worst path (from the
+# return queues' release, clocked at 616.9 ps) lost about 66 ps to that
+# skew after the derates. The response register is a port register, which
+# signoff holds within 53.3 ps of the port registers' mean, so the offset
+# stays well inside that.
+proc delay_gate_branch {gate sink_pattern offset tolerance} {
+  set sinks {}
+  foreach pin [all_registers -clock core_clk -clock_pins] {
+    if {[string match $sink_pattern [get_full_name $pin]]} {
+      lappend sinks $pin
+    }
+  }
+  if {![llength $sinks]} {
+    error "no clock pin matches $sink_pattern"
+  }
+  set inst [$::block findInst $gate]
+  if {$inst eq "NULL"} {
+    error "no clock gate $gate"
+  }
+  set target [expr {[register_mean] + $offset}]
+  lassign [$inst getLocation] x y
+  set place [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+  for {set round 0} {$round < 12} {incr round} {
+    set total 0.0
+    foreach pin $sinks {
+      set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    }
+    set mean [expr {$total / [llength $sinks]}]
+    set deficit [expr {$target - $mean}]
+    puts [format "clock top: %s, %d sinks at %.1f ps, target %.1f ps" $gate [llength $sinks] $mean $target]
+    if {$deficit <= $tolerance} {
+      return
+    }
+    set cell [expr {$deficit > 150.0 ? "HB4xp67_ASAP7_75t_L" : $deficit > 40.0 ? "BUFx4_ASAP7_75t_L" :
+      "BUFx2_ASAP7_75t_SL"}]
+    # The resizer appends a number to the names it is given
+    insert_buffer -buffer_cell [lindex [get_lib_cells */$cell] 0] -load_pins [sta::find_pin $gate/CLK] \
+      -location $place -buffer_name clkdly_gate_ -net_name clknet_dly_gate_
+    [[$inst findITerm CLK] getNet] setSigType CLOCK
+  }
+  error "clock top: $gate not within $tolerance ps of its target after 12 delay cells"
+}

@@ -63,7 +63,7 @@ set_propagated_clock [all_clocks]
 set rounds [expr {$::env(OVERFLOW) eq "allow" ? {} : {1 2}}]
 foreach round $rounds {
   repair_begin
-  repair_design
+  repair_design {*}[wire_length_args]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   repair_timing -setup -setup_margin 5 -repair_tns 100
   hold_cells
@@ -80,7 +80,7 @@ foreach round $rounds {
 # (the merge's 12 pins missed by 1.4 ps).
 if {$::env(OVERFLOW) ne "allow"} {
   repair_begin
-  repair_design -slew_margin 15 -cap_margin 15
+  repair_design -slew_margin 15 -cap_margin 15 {*}[wire_length_args]
   set_case_analysis 0 [get_ports {scan_en test_mode}]
   # Legalizing an upsized flip-flop can move it tens of um from its leaf buffer
   # (the bank's walk data registers, 55 um: 209.9 ps of clock slew at TT in the

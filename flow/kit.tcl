@@ -49,6 +49,18 @@ proc design_settings {} {
   source $::platform/setRC.tcl
 }
 
+# The top's broadcast nets (command lanes into all four banks, about 420 um)
+# have loads on the partitions' pins, whose models carry no slew limit, so
+# slew repair saw only the near end: on the patch run's top one inverter drove
+# such a net with 1,276 ps of slew at bank 3's pin, which flat timing read as
+# a setup miss (-633.5 ps) inside the bank. A wire length limit buffers them.
+proc wire_length_args {} {
+  if {$::env(LEVEL) eq "zrwa_top"} {
+    return {-max_wire_length 150}
+  }
+  return {}
+}
+
 # Every SRAM input needs 50 ps of hold at each corner. The kit's delay cells
 # (HB*xp67), which the flow otherwise leaves alone, give that with a third of
 # the buffers.

@@ -186,10 +186,12 @@ if {$is_top} {
     [[$driver findITerm A] getNet] setSigType CLOCK
   }
   balance_feeds [recover_feeds] 12.0 ""
+  # The response register 40 ps after the register mean (flow/clock_top.tcl)
+  delay_gate_branch u_response.u_data_gate.u_icg {rsp_data*} 40.0 8.0
 }
 
 # Slew and load, then setup, then hold, each on the extracted wires
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 10 -cap_margin 10 {*}[wire_length_args]
 # 15 ps of setup margin for the new detailed route, whose wires and clock
 # leaves differ from the old ones: revision B's merge repaired fdn_ready into
 # fls_ready from -14.2 ps to +8.3 ps here with a margin of 5 ps (pin swaps
@@ -215,7 +217,10 @@ if {!$is_top} {
   # Shift paths are repaired for hold too, as in the earlier stages
   unset_case_analysis [get_ports {scan_en test_mode}]
 }
-repair_timing -hold -hold_margin 5 -max_buffer_percent 10
+# The top's AXI4-Lite inputs lost up to 25 ps of hold in the new detailed
+# route (revision B's aw_offset[2]: repaired here, -20.2 ps at SS in its
+# signoff run), so the top keeps 20 ps
+repair_timing -hold -hold_margin [expr {$is_top ? 20 : 5}] -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legal places for new and resized cells alone: every other cell is locked

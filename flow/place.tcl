@@ -39,7 +39,7 @@ if {[llength $clock_ports]} {
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_en test_mode}]
 buffer_ports -inputs -outputs
-repair_design
+repair_design {*}[wire_length_args]
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 repair_timing -setup -setup_margin $::env(PLACE_MARGIN) -repair_tns 100
 if {[llength $clock_ports]} {
