@@ -78,7 +78,10 @@ module zrwa_response
   logic        load_command;
   logic [3:0]  done_base;
   logic [3:0]  take;
-  logic [3:0]  done_next;
+  // Kept as a net of its own, so that synthesis builds the response-ready
+  // enable of response_done as a select beside the register, after this net
+  // (see the completion flags' load below)
+  (* keep *) logic [3:0] done_next;
   logic        complete;
   logic [3:0]  kind;
   logic        is_update;
@@ -166,6 +169,11 @@ module zrwa_response
     end
   end
 
+  // rsp_ready comes late (480 ps inside the block) and the return queues'
+  // state far from the port: with done_next merged into the enable's logic,
+  // synthesis formed rsp_ready's term in a gate beside the queue under
+  // bank 3, 340 um east of the pin, and the placed path from rsp_ready into
+  // response_done[3] read -156.7 ps (revision A, the response-path run)
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       response_active <= 1'b0;
