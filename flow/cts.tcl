@@ -148,6 +148,10 @@ repair_clock_nets
 detailed_placement
 if {$::env(LEVEL) eq "zrwa_top"} {
   balance_feeds $clock_feeds 12.0 -placement
+  # The response register 40 ps after the register mean (flow/clock_top.tcl),
+  # here already so that every repair sees it
+  estimate_parasitics -placement
+  delay_gate_branch u_response.u_data_gate.u_icg {rsp_data*} 40.0 8.0
   detailed_placement
 }
 estimate_parasitics -placement

@@ -83,6 +83,32 @@ foreach bterm [$block getBTerms] {
   }
 }
 
+# The response register's completion flags, one for each bank, load under
+# rsp_ready's enable four cells from the pin, beyond the depth above, and
+# global placement put them 114 to 123 um east of it: the input path from
+# rsp_ready into response_done[3] read -122.3 ps after the clock tree
+# (revision A, the response-path run). They go beside rsp_valid and the
+# response register's other state.
+set ready_y ""
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] eq "rsp_ready"} {
+    set ready_y [[$bterm getBBox] yCenter]
+  }
+}
+if {$ready_y eq ""} {
+  error "no rsp_ready pin"
+}
+set flags 0
+foreach inst [$block getInsts] {
+  if {[string match {u_response.response_done*} [$inst getName]] && [is_flop $inst]} {
+    dict lappend targets [$inst getName] $ready_y
+    incr flags
+  }
+}
+if {$flags != 4} {
+  error "expected 4 response completion flags, found $flags"
+}
+
 # Rows by height, with what the floorplan put in them (taps)
 set rows {}
 foreach row [$block getRows] {
