@@ -961,4 +961,9 @@ response register, three builds missed it), and the change takes the adder
 and the read off it. The queue's outputs are the same function of its
 registers and inputs as before (a combinational equivalence proof with the
 registers cut, in the record of the run that first built it), and the top's
-bench passes unchanged.
+bench passes unchanged. The sixth keeps the response side's ``done_next`` as
+a net of its own: merged into the logic of the completion flags' rsp_ready
+enable, it let synthesis form rsp_ready's term beside the return queue under
+bank 3, and the placed path from rsp_ready into ``response_done[3]`` read
+-156.7 ps with ideal clocks; with the net kept, rsp_ready joins in the last
+two gates before the flags, and the same placement step read +10.2 ps.
