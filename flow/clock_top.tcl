@@ -235,7 +235,24 @@ proc build_axi_root {} {
   }
   set root_x [expr {$sum_x / [llength $roots]}]
   set root_y [expr {$sum_y / [llength $roots]}]
-  new_buffer clkbuf_axi_root BUFx12_ASAP7_75t_L $root_x $root_y $port_net $tree
+  # A buffer at the pin drives the wire down the channel to the root, so that
+  # the pin's own net stays short: undriven, that net (about 150 um) read
+  # 26 fF and 85 ps on the global routes against next to nothing on the
+  # placed wires, and the balancing of every other feed to the late axi_clk
+  # tree then put the banks' pins about 70 ps later (revision B, this run)
+  set bterms [$port_net getBTerms]
+  if {[llength $bterms] != 1} {
+    error "axi_clk: expected one pin, found [llength $bterms]"
+  }
+  set box [[lindex $bterms 0] getBBox]
+  set pin_x [expr {[$box xCenter] / double($::dbu)}]
+  set pin_y [expr {[$box yCenter] / double($::dbu)}]
+  set die [$::block getDieArea]
+  set pin_y [expr {min(max($pin_y, [$die yMin] / double($::dbu) + 1.0), [$die yMax] / double($::dbu) - 1.0)}]
+  set pin_x [expr {min(max($pin_x, [$die xMin] / double($::dbu) + 1.0), [$die xMax] / double($::dbu) - 1.0)}]
+  set pin_net [new_clock_net clknet_axi_pin]
+  new_buffer clkbuf_axi_pin BUFx12_ASAP7_75t_L $pin_x $pin_y $port_net $pin_net
+  new_buffer clkbuf_axi_root BUFx12_ASAP7_75t_L $root_x $root_y $pin_net $tree
   puts "clock top: [llength $roots] axi_clk tree roots at [format {%.1f %.1f} $root_x $root_y]"
   return [list axi $tree [list $root_x $root_y] $port_net]
 }

@@ -98,8 +98,6 @@ if {$::env(LEVEL) eq "zrwa_top"} {
   source flow/clock_top.tcl
   estimate_parasitics -global_routing
   balance_feeds [recover_feeds] 12.0 -global_routing
-  estimate_parasitics -global_routing
-  delay_gate_branch u_response.u_data_gate.u_icg {rsp_data*} 40.0 8.0
   detailed_placement
   global_route -congestion_iterations 100 -congestion_report_file $::env(OUT)/congestion_feeds.rpt
 }

@@ -295,3 +295,76 @@ foreach name $axi_flops {
   }
 }
 puts "port registers: $held held under the channel between banks 2 and 3"
+
+# Return queues beside the response register
+#
+# Global placement put each bank's return queue under its bank, up to 355 um
+# from the response register, and the response lanes' four-to-one selection
+# between them: on the global routes of this placement's predecessor the
+# response register missed by 140.3 ps, the lane selects running east from
+# the command order queue at the west port and the selected data running
+# back through 250 ps of wire repeaters. The queues' flip-flops are held
+# beside the west port registers, each at the height of the response bit
+# that it feeds, with a free site beside each for the logic around it; the
+# banks' results then cross the band once into the queues, as a full cycle.
+set queue_flops {}
+foreach inst [$block getInsts] {
+  if {![string match {g_return*} [$inst getName]] || ![is_flop $inst] ||
+      [$inst getPlacementStatus] eq "FIRM"} {
+    continue
+  }
+  lappend queue_flops $inst
+}
+if {[llength $queue_flops] < 2000} {
+  error "return queues: found [llength $queue_flops] flip-flops, expected about 2,300"
+}
+set bit_y [dict create]
+foreach bterm [$block getBTerms] {
+  if {[regexp {^rsp_data\[(\d+)\]$} [$bterm getName] -> bit]} {
+    dict set bit_y $bit [[$bterm getBBox] yCenter]
+  }
+}
+set mean_y [expr {[tcl::mathop::+ {*}[dict values $bit_y]] / [dict size $bit_y]}]
+set queue_west [expr {round(17.0 * $dbu)}]
+set queue_east [expr {round(140.0 * $dbu)}]
+set queue_rows [lmap item $rows {
+  expr {[lindex $item 0] + $row_height <= $bank_south ? $item : [continue]}
+}]
+set held 0
+foreach inst $queue_flops {
+  set name [$inst getName]
+  set target $mean_y
+  if {[regexp {data\\\[(\d+)\\\]} $name -> bit] && [dict exists $bit_y $bit]} {
+    set target [dict get $bit_y $bit]
+  }
+  set width [[$inst getMaster] getWidth]
+  set base [expr {int(round(($target - [lindex $queue_rows 0 0]) / double($row_height)))}]
+  set done 0
+  for {set distance 0} {$distance < 40 && !$done} {incr distance} {
+    foreach offset [expr {$distance ? [list $distance -$distance] : 0}] {
+      set index [expr {$base + $offset}]
+      if {$index < 0 || $index >= [llength $queue_rows]} {
+        continue
+      }
+      lassign [lindex $queue_rows $index] y row_west row_east row
+      set site [[$row getSite] getWidth]
+      set x [free_x $y [expr {max($queue_west, $row_west)}] [expr {2 * $width}]]
+      set x [expr {$row_west + int(ceil(($x - $row_west) / double($site))) * $site}]
+      if {$x + 2 * $width > min($queue_east, $row_east)} {
+        continue
+      }
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      dict lappend taken $y [list $x [expr {$x + 2 * $width}]]
+      lappend ::port_registers $inst
+      incr held
+      set done 1
+      break
+    }
+  }
+  if {!$done} {
+    error "no room beside the response register for $name"
+  }
+}
+puts "port registers: $held return queue flip-flops held beside the response register"
