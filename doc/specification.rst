@@ -690,6 +690,9 @@ about 460 x 70 um for the top's own logic.
    * - front end
      - west end of the band
      - 0 to 70.656
+   * - return queues' flip-flops, held through global placement
+     - from 17 um east, beside the response register
+     - at the height of the response bit each feeds
    * - AXI slave
      - under the channel between banks 2 and 3
      - band
