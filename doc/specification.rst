@@ -908,9 +908,13 @@ One branch is skewed on purpose. The response register's clock gate sits
 on the register tree with fewer levels than the free registers below it, and
 its sinks came 23 to 29 ps before the register mean; its worst path starts
 at the return queues' release, clocked at about the mean, and lost about
-66 ps to that skew after the derates. The patch stage therefore puts delay
-cells ahead of that gate until its sinks' mean is 40 ps after the register
-mean, on the extracted wires. The response register is a port register, and
+66 ps to that skew after the derates. The clock tree stage therefore puts
+delay cells ahead of that gate until its sinks' mean is 40 ps after the
+register mean, and the patch stage checks it again on the extracted wires.
+``axi_clk``'s pin drives a buffer beside it, which drives the wire to its
+tree's root: the pin's own net, undriven over about 137 um, read 85 ps more
+on the global routes than on the placed wires, and the feed balancing then
+delayed every other feed to meet it. The response register is a port register, and
 the port registers stay within 5% of the period (53.3 ps) of their mean at
 every corner, which leaves the offset inside the port budget.
 
