@@ -54,6 +54,8 @@ test: function bank-placed early
 # tops. Every step runs even when an earlier one fails, and the target fails
 # if any did.
 SIGNOFF_CONFIGS := zrwa_bank zrwa_merge:a zrwa_merge:b zrwa_top:a zrwa_top:b
+# Extra arguments of each signoff run, for example --record
+SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-layouts signoff-runs signoff-checks
 signoff-layouts:
 	$(MAKE) gds abstract LEVEL=zrwa_bank
@@ -68,7 +70,7 @@ signoff-runs: signoff-layouts
 	  config=$${entry%%:*}; revision=$${entry#*:}; \
 	  if [ "$$revision" = "$$entry" ]; then name=$$config; defines=""; \
 	  else name=$$config-$$revision; defines="-D revision=$$revision"; fi; \
-	  signoff run signoff/$$config.toml $$defines -j $(THREADS) > build/signoff/$$name.log 2>&1 || status=1; \
+	  signoff run signoff/$$config.toml $$defines -j $(THREADS) $(SIGNOFF_ARGS) > build/signoff/$$name.log 2>&1 || status=1; \
 	  tail -3 build/signoff/$$name.log; \
 	done; \
 	exit $$status

@@ -110,19 +110,20 @@ of their mean.
 ========  ==============  ==============================  =========================
 clock     port registers  mean arrival SS / TT / FF (ps)  largest offset at SS (ps)
 ========  ==============  ==============================  =========================
-core_clk  363             852.8 / 646.0 / 530.4           54.6 (limit 53.3)
-axi_clk   65              224.6 / 181.5 / 157.8           2.5
+core_clk  366             597.0 / 462.7 / 388.4           42.5 (limit 53.3)
+axi_clk   65              594.3 / 436.0 / 345.3           1.3
 ========  ==============  ==============================  =========================
 
-These are the top signoff run's figures. For example, a command processor
-register clocked at 852.8 ps at SS has 586.7 ps from that edge to our
-``cmd_data`` pins, its own clock-to-output included. The plan is about
-550 ps for the core domain, with every sink under 600 ps and within 100 ps of
-the others (the specification, section Clock insertion). The present tree is
-far off that (flat insertion 1,029.5 ps and skew 426.0 ps, top signoff run),
-and the next clock tree will change every ``core_clk`` figure above. The
-chip's trees should be matched to the hand-off's timing reports, not to
-this table.
+These are revision A's figures from the top signoff run of the
+response-path run (revision B: core_clk 569.9 / 440.8 / 369.6 ps, with one
+walk data register 63.8 ps after the mean at SS, over the limit). For
+example, a command processor register clocked at 597.0 ps at SS has
+586.7 ps from that edge to our ``cmd_data`` pins, its own clock-to-output
+included. The plan is about 550 ps for the core domain, with every sink
+under 600 ps and within 100 ps of the others (the specification, section
+Clock insertion); the flat clock check of the patch run read 673.5 ps of
+insertion, and the chip's trees should be matched to the hand-off's timing
+reports, not to this table.
 
 Resets
 ------
@@ -246,17 +247,17 @@ Known misses
 ------------
 
 The bank and the merges of both revisions sign off (``SIGNOFF PASS``, patch
-run); both tops fail. Each miss stands in the pending list of the sign-off
-configuration.
+run); both tops fail (response-path run). Each miss stands in the pending
+list of the sign-off configuration.
 
 ==========================  ===============  ======
 item                        run              figure
 ==========================  ===============  ======
-top setup                   patch            -133.9 ps at SS (B -138.7 ps), the response data register fed by the return queues' head selection; three builds missed it
-top hold                    patch            -4.5 ps at SS and -2.0 ps at FF on one endpoint each (B -20.2 ps at SS and -6.9 ps at FF on the AXI4-Lite input aw_offset[2])
-top electrical              patch            slew over the limit on 15 pins at SS (worst 646.5 ps against 320 ps), one long net's repeaters
+top setup                   response-path    A meets (+4.3 ps); B -39.6 ps at SS, rsp_ready into the command order queue's read index
+top clock slew              response-path    70.9 ps at TT on two spine flip-flops (A; B 60.5 ps), limit 60 ps
+top port skew               response-path    B: one walk data register 63.8 ps after the port registers' mean at SS (limit 53.3 ps)
+top electrical              response-path    slew over the limit on 22 pins at SS (A; B 17): the buffers of the constant outputs ``axil_bresp[0]`` and ``axil_rresp[0]``, 400 um from their pins, and walk data inputs of the spine
 flat clock tree             patch            ``core_clk`` insertion 673.5 ps (limit 600), skew 100.1 ps at SS (limit 100), 85.7 ps at FF; ``axi_clk`` 607.0 ps
-flat timing                 patch            setup -633.5 ps at SS into bank 3 through its input hold buffer (not traced), hold -4.5 ps at SS
 ==========================  ===============  ======
 
 Building the views

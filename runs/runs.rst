@@ -301,4 +301,25 @@ clocks. The stage column says where each figure comes from.
      - not read
      - not measured
 
+   * - response-path
+     - ``zrwa_top-a``
+     - full signoff run (SIGNOFF FAIL: clocks, levels; open: electrical)
+     - +4.3
+     - 0
+     - +6.0
+     - 0
+     - 0 (router), clean, DRC on the sampled windows
+     - 21,923
+     - not measured
+   * - response-path
+     - ``zrwa_top-b``
+     - full signoff run (SIGNOFF FAIL: clocks, levels; open: slack, electrical)
+     - -39.6
+     - -543.2 (flow)
+     - +14.4
+     - 0
+     - 0 (router), clean, DRC on the sampled windows
+     - 22,070
+     - not measured
+
 Each run has a record of its own, named as the run.

@@ -51,31 +51,33 @@ zrwa_top-a,bench_bank_updates_per_kcycle,972
 zrwa_top-a,bench_lookup_latency_cycles,8
 zrwa_top-a,bench_lookups_per_kcycle,4000
 zrwa_top-a,bench_near_full_updates_per_kcycle,500
-zrwa_top-a,cell_area_um2,3603.2
+zrwa_top-a,cell_area_um2,3937.5
 zrwa_top-a,core_area_um2,118876
 zrwa_top-a,die_area_um2,119791
 zrwa_top-a,excepted_endpoints,28
 zrwa_top-a,exceptions,8
-zrwa_top-a,hold_slack_ns,-0.004489
+zrwa_top-a,hold_slack_ns,0.006048
+zrwa_top-a,max_delays_ns,1.0667
 zrwa_top-a,period_ns,1.06665
-zrwa_top-a,power_mw,137.483
-zrwa_top-a,setup_slack_ns,-0.133905
-zrwa_top-a,synth_cells,13284
+zrwa_top-a,power_mw,137.241
+zrwa_top-a,setup_slack_ns,0.004268
+zrwa_top-a,synth_cells,13597
 zrwa_top-a,timed_endpoints,19120
-zrwa_top-a,wire_length_um,406831
+zrwa_top-a,wire_length_um,419756
 zrwa_top-b,bench_bank_updates_per_kcycle,972
 zrwa_top-b,bench_lookup_latency_cycles,8
 zrwa_top-b,bench_lookups_per_kcycle,4000
 zrwa_top-b,bench_near_full_updates_per_kcycle,500
-zrwa_top-b,cell_area_um2,3614.28
+zrwa_top-b,cell_area_um2,3947.29
 zrwa_top-b,core_area_um2,116954
 zrwa_top-b,die_area_um2,117789
 zrwa_top-b,excepted_endpoints,28
 zrwa_top-b,exceptions,8
-zrwa_top-b,hold_slack_ns,-0.020239
+zrwa_top-b,hold_slack_ns,0.014397
+zrwa_top-b,max_delays_ns,1.0667
 zrwa_top-b,period_ns,1.06665
-zrwa_top-b,power_mw,137.546
-zrwa_top-b,setup_slack_ns,-0.138677
-zrwa_top-b,synth_cells,13284
+zrwa_top-b,power_mw,137.24
+zrwa_top-b,setup_slack_ns,-0.039623
+zrwa_top-b,synth_cells,13597
 zrwa_top-b,timed_endpoints,19120
-zrwa_top-b,wire_length_um,405181
+zrwa_top-b,wire_length_um,418868

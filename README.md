@@ -8,35 +8,38 @@ ASAP7 at 937.5 MHz as a top level with four identical hardened bank
 partitions and a merge partition, 30 SRAMs in all, in two revisions (B gives
 a 3.648 um strip of the south edge away).
 
-![Routed top level, revision A (patch run)](runs/pictures/zrwa_top-a-final.png)
+![Routed top level, revision A (response-path run)](runs/pictures/zrwa_top-a-final-response.png)
 
 The design is **not signed off**. Three of the five layouts sign off
-(`SIGNOFF PASS`): the bank and the merges of both revisions. Both tops fail
-setup on one path class, the response data register fed by the return
-queues' head selection (revision A -133.9 ps, B -138.7 ps in their signoff
-runs; three builds have missed it, and a further register stage on it
-is an RTL change), and slew on one long net's repeaters; revision A's top
-also misses hold by 4.5 ps on one AXI4-Lite input, B's by 20.2 ps.
-Both tops' runs end `SIGNOFF FAIL` on the record check alone (their figures
-moved from those recorded for the closure run; `runs/signoff.csv` now holds
-this run's), with slack and electrical open.
-The tops' LVS, routing and clock slew now pass. The patch run
-(`runs/patch.rst`) took every level on from the closure run's routed
-databases with a patch stage on the extracted wires and rebuilt both tops
-from their floorplans on new partition abstracts. The RTL is frozen
-(commit 128d48d, four changes since, each with its reason in the
-specification's RTL freeze).
+(`SIGNOFF PASS`, patch run): the bank and the merges of both revisions. In
+the response-path run (`runs/response.rst`) revision A's top meets setup and
+hold at every corner in its full signoff run for the first time (the
+response register, -133.9 ps in the patch run, closes with the return
+queues' flip-flops held beside it, two RTL changes that keep the logic, and
+its clock branch 40 ps after the register mean); it still fails clock slew
+at TT on two pins (70.9 ps against 60 ps) and slew on 22 pins at SS, most
+of them the buffers of two constant AXI4-Lite outputs placed 400 um from
+their pins. Revision B's top, built the same way, misses setup by 39.6 ps
+(rsp_ready into the command order queue's read index, 35 endpoints), port
+skew by 10.5 ps on one walk data register, clock slew by 0.5 ps on two pins
+and slew on 17 pins. Both tops' runs end `SIGNOFF FAIL`
+on clocks and on `levels`, the latter because the partitions' signoff
+reports predated this run's RTL changes to the top (their layouts and
+their own RTL did not change); the tops' LVS, routing, DRC on the sampled
+windows, equivalence and IR drop pass.
+The RTL is frozen (commit 128d48d, six changes since, each with its reason
+in the specification's RTL freeze).
 
 ## Targets and results
 
 Figures from the full `signoff run` of each level in the patch run unless the
-row says otherwise; "patch" names that run, whose builds are recorded in
-`runs/patch.rst` and whose figures `runs/signoff.csv` holds, and "closure"
-the run before it (`runs/closure.rst`). The patch run's layouts were built
-with the flow of commit 8ee0573 (the bank's patch stage with the setup margin
-of commit f823edd, 5 ps, and the partitions' and tops' patch sessions
-before the stage kept its console; the record names each), the top's GDS
-with the partitions' GDS of the same run. The RTL is that of commit bb01059.
+row says otherwise; "patch" names that run (`runs/patch.rst`) and
+"response-path" the run after it (`runs/response.rst`), which rebuilt both
+tops from synthesis with the flow of commit 4c858db and the RTL of commit
+2e70ded on the patch run's partitions. `runs/signoff.csv` holds the figures
+of the last full run of each level. The patch run's partition layouts were
+built with the flow of commit 8ee0573 (the bank's patch stage with the setup
+margin of commit f823edd, 5 ps; the record names each).
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -44,49 +47,48 @@ with the partitions' GDS of the same run. The RTL is that of commit bb01059.
 | updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full` (patch) |
 | lookup latency without contention | at most 8 cycles | 8 | bench `workload` (patch) |
 | coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level | patch |
-| core clock at SS, setup | 0 ps | bank +3.1, merge A +8.5, merge B +1.7, top A -133.9 (B -138.7) | patch |
-| hold at SS and FF | 0 ps | bank +0.2 at FF, merge A +5.8, merge B +10.7, top A -4.5 at SS and -2.0 at FF, one endpoint each (B -20.2 ps at SS and -6.9 ps at FF on the AXI4-Lite input aw_offset[2]) | patch |
-| clock slew at TT | 60 ps | bank 45.9 (122.4 in the closure run), merge A 31.3, merge B 35.7, top A 55.8 (0 of 4,296 pins; 70.7 on 6 in the closure run) (B 58.3, 0 of 4,296 pins) | patch |
-| flat insertion, skew | 600 ps, 100 ps | core_clk insertion 673.5 ps, skew 100.1 ps at SS and 85.7 ps at FF; axi_clk 607.0 ps (revision A; B 704.8, 102.8, 92.3 and 634.4 ps) | `make check-clock-tree`, patch |
-| flat setup and hold | 0 ps | setup -633.5 ps at SS, hold -4.5 ps at SS and -2.0 ps at FF (revision A; B -595.5, -20.2 and -6.9 ps) | `make check-flat-timing`, patch |
-| static IR drop | 3% per rail (1% in a partition) | bank 0.60%, merge A 0.37%, merge B 0.37%, top A 1.72% (VSS 1.58%) | patch |
-| power on the workload | none | bank 31.3 mW, merge A 6.52 mW, merge B 6.55 mW, chip 137.5 mW (the partitions counted with their own runs) | patch |
-| SLVT share | at most 25% of cells | 4.3% of the chip (bank 3.6%, merge 3.5%, top 7.5%), revision A | `make check-shares REVISION=a`, patch |
+| core clock at SS, setup | 0 ps | bank +3.1, merge A +8.5, merge B +1.7 (patch); top A +4.3 (B -39.6) | patch; response-path for the tops |
+| hold at SS and FF | 0 ps | bank +0.2 at FF, merge A +5.8, merge B +10.7 (patch); top A +6.0 (B +14.4) | patch; response-path for the tops |
+| clock slew at TT | 60 ps | bank 45.9, merge A 31.3, merge B 35.7 (patch); top A 70.9 on 2 of 4,296 pins (B 60.5 on 2) | patch; response-path for the tops |
+| flat insertion, skew | 600 ps, 100 ps | core_clk insertion 725.7 ps and skew 133.2 ps at SS, 482.0 and 110.4 ps at FF; axi_clk 638.0 ps (revision A) | `make check-clock-tree`, response-path |
+| flat setup and hold | 0 ps | setup -87.7 ps at SS (func), every other mode and corner and all hold met (revision A) | `make check-flat-timing`, response-path |
+| static IR drop | 3% per rail (1% in a partition) | bank 0.60%, merge A 0.37%, merge B 0.37% (patch); top A 1.72% (B 1.73%) | patch; response-path for the tops |
+| power on the workload | none | bank 31.3 mW, merge A 6.52 mW, merge B 6.55 mW (patch); chip 137.2 mW (the partitions counted with their own runs) | patch; response-path for the chip |
+| SLVT share | at most 25% of cells | 3.5% of the chip (bank 3.6%, merge 3.5%, top 3.0%), revision A | `make check-shares REVISION=a`, response-path |
 | starting utilization | bank 52%, merge 50% | bank 51.6%, merge A 50.2% | `make check-shares REVISION=a`, patch |
 | outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,936.7, 4,811.9 (B 4,491.1), 119,791 | patch |
-| DRC, LVS, equivalence | clean | bank and both merges clean; top A: LVS, routing, equivalence and gate simulation pass, DRC passes on the deck's 242 sampled windows of 1,210; top B the same (LVS 0 shorts; 5 in the closure run), and its [frozen] table passes | patch |
-| kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins`, patch |
+| DRC, LVS, equivalence | clean | bank and both merges clean (patch); top A: LVS, routing, equivalence and gate simulation pass, DRC passes on the deck's 242 sampled windows of 1,210 (0 violations); top B the same, and its [frozen] table passes | patch; response-path for the tops |
+| kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins`, response-path |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause, and the
-patch record gives the paths:
+response-path record gives the paths:
 
-- Top setup, both revisions (`zrwa_top-a:slack`, `zrwa_top-b:slack`): the
-  response data register at the west port is fed from the return queues'
-  head selection (nets of 66 and 71 loads, about 180 ps of wire repeaters):
-  about 1,126 ps of data path in a 1,066.7 ps period. Three builds have
-  missed it (-109.3 ps in the closure run, -133.9 ps now for A; B -137.2
-  and -138.7 ps), after an RTL change that gave each queue its own copy
-  of the release state; the fix left is a further register stage on the
-  path, an RTL change under the freeze. The target stands missed with that
-  figure and cause.
-- Top hold: revision A misses by 4.5 ps at SS on one AXI4-Lite input
-  (axil_araddr[10]) and by 2.0 ps at FF on one scan shift path; revision B
-  by -20.2 ps at SS and -6.9 ps at FF on the AXI4-Lite input aw_offset[2]. The closure run's -62.1 ps (191 endpoints, bank 3's walk data
-  into the spine) is gone with the feeds balanced on the extracted wires.
-- Top electrical (`zrwa_top-a:electrical`, `zrwa_top-b:electrical`): one
-  long net's wire repeaters, which the patch stage placed on the old wires,
-  read up to 646.5 ps of slew (limit 320 ps) on the new ones; 15 pins at SS
-  for A, 9 for B.
-- `flat_timing` and `clock_tree` (revision A): flat setup -633.5 ps into
-  bank 3 through its input hold buffer, which flat timing reads at 1,388 ps
-  behind the top's 122 fF command net while the top's signoff run with the
-  bank's model meets that path: the stitching of the net across the two
-  levels' parasitics was not traced. Flat insertion is 673.5 ps (limit 600:
-  the banks' pins at about 346 ps plus the bank's own paths up to 295.8 ps,
-  whose tree was not rebuilt to the specification's budget), skew 100.1 ps
-  at SS (limit 100) and 85.7 ps at FF; axi_clk 607.0 ps.
+- Top clock slew at TT (both revisions): two flip-flop clock pins of the
+  spine over 60 ps (A 70.9 ps on `u_spine.granted[1]`, B 60.5 ps), leaves
+  that the patch stage repaired on the old wires and its new detailed route
+  made slower again.
+- Top electrical (both revisions): the buffers of the constant outputs
+  `axil_bresp[0]` and `axil_rresp[0]` sit beside their one tie cell at the
+  west end, about 400 um from their pins, and slew repair passes over
+  constant nets (A 516.4 ps, B 447.1 ps against 320 ps); the rest are walk
+  data pins from the banks into the spine's OR (A 357.2 ps at TT). The fix,
+  a tie cell beside each constant output pin and buffers on those inputs,
+  needs a new detailed route, which this run did not make.
+- Revision B's top setup: -39.6 ps from rsp_ready into the command order
+  queue's read index (35 endpoints), whose enable synthesis formed far from
+  the pin as it had for the completion flags; the patch stage's repairs
+  read +15.5 ps on the old wires and its new route -93.8 ps. Revision B's
+  port skew: one walk data register 63.8 ps after the port registers' mean
+  at SS (limit 53.3 ps).
+- `flat_timing` (revision A, response-path run): setup -87.7 ps at SS
+  from the spine's flush-start selection into the merge's table registers,
+  which the top's signoff run with the merge's model meets at the merge's
+  pin; hold, FF setup and both shift corners pass. `clock_tree`: core_clk
+  insertion 725.7 ps at SS (limit 600), skew 133.2 ps at SS and 110.4 ps at
+  FF (limit 100); the bank's own tree was not rebuilt to the specification's
+  budget and the top's feeds followed a late axi_clk tree.
 
 The four-state reset simulation passes on the RTL. Mutant survivors that
 still want a test, and those that no port test reaches, are listed in
@@ -96,14 +98,19 @@ still want a test, and those that no port test reaches, are listed in
 
 The RTL is frozen at commit 128d48d (the specification, section RTL
 freeze). From then on a change to the RTL needs a reason from a report, a
-review finding or a failing test, named in its commit. Four changes have
+review finding or a failing test, named in its commit. Six changes have
 been made since: the spine's flush-start selection is registered (a
 -180.6 ps bank-to-bank path in flat timing), the bank's drain loads its
 insert fields into one register set (setup -109.3 ps at signoff), the
 spine ORs and registers the walk data per side of the merge (top global
-routing short of tracks over the merge), and each return queue's release
+routing short of tracks over the merge), each return queue's release
 comes from its own copies of the response side's valid and ready history
-(the placed top's response path, -35.9 ps, to +10.3 ps).
+(the placed top's response path, -35.9 ps, to +10.3 ps), each return queue
+reads its head and next entries by the registered head and lets the release
+pick one (the response path, -133.9 ps in the patch run's signoff of top A;
+a miter with the registers cut shows the queue's function unchanged), and
+the response side keeps `done_next` as a net of its own (rsp_ready into the
+completion flags, -156.7 ps placed, to +10.2 ps).
 
 ## Layout of the repository
 
@@ -156,9 +163,9 @@ end to end. The stages can be run one at a time:
 
     make synth|floorplan|place|timing|cts|grt|route|patch|eco|final|gds|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b
 
-After a full signoff run, `python3 flow/record_figures.py NAME` writes that
-run's main figures into `runs/signoff.csv`, which signoff's `record` check
-holds the next run to.
+A full signoff run with `--record` (`make signoff SIGNOFF_ARGS=--record`)
+writes its main figures into `runs/signoff.csv`, which signoff's `record`
+check holds the next run to.
 
 `make checks` runs the flat timing, clock and shares checks on the signoff
 runs' layouts and parasitics, and `make simchecks` the scan shift and reset
