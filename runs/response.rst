@@ -202,8 +202,12 @@ Own checks
   hold at every corner and both shift corners pass; flat core_clk insertion
   725.7 ps and skew 133.2 ps at SS (482.0 and 110.4 ps at FF), axi_clk
   638.0 ps; SLVT share 3.5% of the chip, starting utilization and channels
-  pass. Revision B's flat checks were started at the end of the session and
-  are not recorded here.
+  pass. ``make checks REVISION=b``: flat setup -92.5 ps at SS (the same
+  selection into the merge's ``start_tag``), hold -0.6 ps at FF in the
+  functional mode, both shift corners pass; flat core_clk insertion
+  684.2 ps and skew 97.3 ps at SS (453.6 and 103.5 ps at FF), axi_clk
+  607.7 ps; SLVT share 3.6% of the chip; revision B's merge at 53.7% at the
+  start; channels pass.
 
 What is left
 ------------
