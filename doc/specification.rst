@@ -863,6 +863,22 @@ a repeated M6 or M7 wire at SS, and is checked by placed timing of the top:
    * - total, of 1,067
      - 585
 
+A partition's timing view holds each input's setup and hold as one figure,
+written with no drive at the pin, and each partition was closed with a
+BUFx4 driving every input. The view is therefore right only where the top
+brings a sharp edge to the pin: behind a slow edge the partition's own
+input cells, hold buffers among them, take longer than the view says, which
+only flat timing shows, and even with a sharp edge flat timing read paths
+into the partitions about 19 ps worse than the views. The top's physical
+ECO therefore repairs paths into a partition with 30 ps more setup
+uncertainty than the SDC's (at the partitions' clock pins alone; signoff
+reads the SDC as it stands), and gives each partition data input with more
+than 100 ps of slew at SS, and less setup slack at the pin than its slew
+and 30 ps, repeaters along the line from its driver, about one every
+45 um, where the wire is at least 45 um long and the slack holds 25 ps for
+each repeater. Repeaters on a pin that then misses setup in the top's own
+timing come out again.
+
 Clock insertion
 ~~~~~~~~~~~~~~~
 

@@ -32,12 +32,35 @@ proc load_parasitics {spef} {
     read_spef -corner $corner $spef
   }
 }
+# Paths into a partition are repaired with 30 ps more setup uncertainty than
+# the SDC's 32 ps, at the partitions' clock pins alone. The partitions'
+# timing views hold each input's setup as one figure, and flat timing reads
+# those paths worse than the views do even with a sharp edge at the pin:
+# by 18.4 ps on revision A's third pass (the top's view -22.5 ps, flat
+# -40.8 ps, command_data[125] into bank 3's head_valid) and by 18.8 ps on
+# B's (-48.5 and -67.3 ps), and by 36 ps with 120 ps of slew at the pin
+# (A's route-repair top: +5.6 and -30.4 ps). Hold keeps the SDC's 8 ps. The
+# figure serves the repairs of this stage only; signoff and the other
+# stages read the SDC as it stands.
+proc partition_input_margin {} {
+  set pins {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [sta::find_pin [$inst getName]/core_clk]
+    }
+  }
+  if {[llength $pins]} {
+    set_clock_uncertainty -setup 62 $pins
+    set_clock_uncertainty -hold 8 $pins
+  }
+}
 proc extract {name} {
   extract_parasitics -ext_model_file $::platform/rcx_patterns.rules
   write_spef $::env(OUT)/$name.spef
   load_parasitics $::env(OUT)/$name.spef
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+  partition_input_margin
   load_parasitics $::env(OUT)/$name.spef
 }
 extract routed
@@ -183,6 +206,58 @@ proc clock_sink_pins {net} {
   }
   return $pins
 }
+# A split buffer hung on the leaf net itself clocks its sinks one buffer
+# later than the leaf's others: on the route-repair run's revision B the
+# first pass so split leaf 57 (u_spine.granted[0] and [1], last_grant[0],
+# u_dispatch.bank_ready_seen[2]) and leaf 46 (left_opcode[0] and [1]), and
+# flat timing read them at 704.8 to 721.0 ps at SS against a mean of
+# 604.6 ps; they set the flat skew (138.2 ps), and granted[1] launches the
+# worst flat path (-81.3 ps). A split buffer therefore hangs from the net
+# into the leaf buffer, as the leaf buffer's sibling, where that buffer is a
+# plain buffer (never across a clock gate). Returns 1 if it moved.
+proc hang_beside_leaf {buffer} {
+  set input [$buffer findITerm A]
+  set leaf [$input getNet]
+  # Only a leaf of the tree builder: a buffer that already hangs beside one
+  # stays where it is
+  if {$leaf eq "NULL" || ![string match *leaf* [$leaf getName]]} {
+    return 0
+  }
+  set driver ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
+      || [string match clkbuf_fix_* [$driver getName]]} {
+    return 0
+  }
+  set flops 0
+  foreach iterm [$leaf getITerms] {
+    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
+      incr flops
+    }
+  }
+  set above [[$driver findITerm A] getNet]
+  if {$flops == 0 || $above eq "NULL"} {
+    return 0
+  }
+  $input disconnect
+  $input connect $above
+  return 1
+}
+# Split buffers of an earlier pass that still hang on their leaf net move up
+set rehung {}
+foreach inst [$block getInsts] {
+  if {[string match clkbuf_fix_* [$inst getName]]} {
+    set leaf [[$inst findITerm A] getNet]
+    if {$leaf ne "NULL" && [hang_beside_leaf $inst]} {
+      lappend rehung "[$inst getName] from [$leaf getName]"
+    }
+  }
+}
+puts "fix: [llength $rehung] split clock buffers of an earlier pass hung beside their leaf buffer: [join $rehung {; }]"
 set split 0
 set clock_nets {}
 foreach net [$block getNets] {
@@ -233,7 +308,13 @@ foreach net $clock_nets {
     -location [list $x $y] -buffer_name clkbuf_fix_ -net_name clknet_fix_
   set leaf [[lindex $load_iterms 0] getNet]
   $leaf setSigType CLOCK
-  puts "fix:   [llength $loads] sinks on [$leaf getName], driven from a buffer at [format {%.1f %.1f} $x $y]"
+  set how ""
+  foreach iterm [$leaf getITerms] {
+    if {[$iterm isOutputSignal] && [hang_beside_leaf [$iterm getInst]]} {
+      set how ", beside the leaf buffer on its input net"
+    }
+  }
+  puts "fix:   [llength $loads] sinks on [$leaf getName], driven from a buffer at [format {%.1f %.1f} $x $y]$how"
   incr split
 }
 puts "fix: $split clock leaves split"
@@ -462,15 +543,170 @@ foreach name [dict keys $port_registers] {
 puts "fix: [dict size $port_registers] port registers, $moved moved to another leaf; furthest from the mean:\
   [lindex $furthest 0] [format %+.1f [lindex $furthest 1]] ps"
 
-# Partition inputs are not buffered at their pins here. The partitions were
-# closed with a BUFx4 driving each input, and the top drives some of them
-# over long wires with up to 423 ps of slew at SS, which slows the
-# partitions' own hold buffers behind those pins (flat timing's -87.7 ps
-# into the merge's start_tag). A BUFx4 beside each of the 118 pins over
-# 150 ps, tried in this stage on revision A, took 167.3 ps itself on the
-# long wire in front of it (u_merge/fls_tag[6]) and left the top at
-# -117.2 ps of setup at SS; the wire wants repeaters along it, which only
-# placement can give.
+# 2c. Repeaters in front of partition inputs. The partitions' timing views
+# hold each input's setup and hold as a single figure, written with no drive
+# at the pin, so the top's timing does not see the slew that it brings to a
+# pin, while flat timing does: the top drives some inputs over long wires
+# with up to 460 ps of slew at SS, which slows the partitions' own hold
+# buffers behind those pins (revision B's route-repair top: 169.5 ps of slew
+# at the merge's start_tag input made its hold buffer take 269.6 ps, and
+# flat setup read -81.3 ps where the top's own timing met the pin). A BUFx4
+# beside each of the 118 pins over 150 ps, tried in the physical-ECO run on
+# revision A, took 167.3 ps itself on the long wire in front of it
+# (u_merge/fls_tag[6]) and left the top at -117.2 ps of setup at SS. So each
+# data input with more than 100 ps of slew at SS, and less setup slack at its
+# pin than its slew and 30 ps, gets repeaters along the line from its driver,
+# one about every 45 um, each driving the next and the
+# last the pin: the wire is cut into short pieces, each with a buffer of its
+# own. A repeater takes about 25 to 50 ps at SS, so a pin gets them only
+# where its slack (with the margin above) holds 25 ps for each. Repeaters
+# that do not pay are taken out again: on the input-repeater run's third
+# pass, two on bank 3's req_valid (slack +10.8 ps, 102.5 ps of slew on
+# revision B) took 95 ps, the top's timing read -48.5 ps at the pin and flat
+# timing -67.3 ps against -20.9 ps without them. A pin driven through
+# repeaters that misses setup in the top's own timing (slack below -30 ps
+# with the margin above) loses them, and keeps its first driver; one that
+# misses only the margin keeps them for the repairs below (on B's fourth
+# pass the merge's fls_zone[4], at -6.8 ps with the margin, with 219 ps of
+# slew before its repeaters). A repeater cuts a wire only where the wire
+# is long: a pin less than 45 um from its driver gets none, and loses one
+# that an earlier pass gave it (the input-repeater run's A: one on
+# cpy_ready, 3.8 um from its driver, took 31 ps, and flat timing read
+# -3.6 ps into the merge's cpy_data behind it).
+# The repeaters go through the database, as the port registers' buffers in
+# step 2b do. On revision A's sixth pass of the input-repeater run, the
+# session stopped with signal 11 inside repair_timing's rebuffering after
+# this step had removed one chain; revision B's fourth pass removed two and
+# ran through. The cause was not traced.
+proc remove_repeaters {iterm} {
+  set removed 0
+  while {1} {
+    set net [$iterm getNet]
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq "" || ![string match rptbuf_* [$driver getName]]} {
+      return $removed
+    }
+    set above [[$driver findITerm A] getNet]
+    set loads {}
+    foreach other [$net getITerms] {
+      if {![$other isOutputSignal]} {
+        lappend loads $other
+      }
+    }
+    foreach load $loads {
+      $load disconnect
+    }
+    foreach pin [$driver getITerms] {
+      if {[$pin getNet] ne "NULL"} {
+        $pin disconnect
+      }
+    }
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    foreach load $loads {
+      $load connect $above
+    }
+    incr removed
+  }
+}
+# Distance from a repeated pin to the first driver in front of its repeaters
+proc chain_length {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 16} {incr depth} {
+    set driver ""
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set driver [$other getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return inf
+    }
+    if {![string match rptbuf_* [$driver getName]]} {
+      lassign [centre [$driver getBBox]] from_x from_y
+      lassign [centre [$iterm getBBox]] to_x to_y
+      return [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($::dbu)}]
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return inf
+}
+set repeated 0
+set repeaters 0
+set unrepeated 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set name [iterm_key $iterm]
+    set pin [sta::find_pin $name]
+    if {$pin eq ""} {
+      continue
+    }
+    set slew [get_property $pin slew_max]
+    set slack [get_property $pin slack_max]
+    if {![string is double -strict $slack]} {
+      continue
+    }
+    set from ""
+    set repeated_before 0
+    foreach other [$net getITerms] {
+      if {[$other isOutputSignal]} {
+        set from [centre [[$other getInst] getBBox]]
+        set repeated_before [string match rptbuf_* [[$other getInst] getName]]
+      }
+    }
+    # A pin that an earlier pass repeated keeps its repeaters while they pay
+    if {$repeated_before} {
+      set span [chain_length $iterm]
+      if {$slack < -30.0 || $span < 45.0} {
+        set count [remove_repeaters $iterm]
+        puts "fix: partition input $name, [format %.1f $slack] ps of slack at SS, [format %.1f $span] um from its\
+          first driver: its $count repeaters removed"
+        incr unrepeated
+      }
+      continue
+    }
+    if {$slew <= 100.0 || $slack >= $slew + 30.0} {
+      continue
+    }
+    if {$from eq "" && [llength [$net getBTerms]]} {
+      set from [centre [[lindex [$net getBTerms] 0] getBBox]]
+    }
+    if {$from eq ""} {
+      continue
+    }
+    lassign $from from_x from_y
+    lassign [centre [$iterm getBBox]] to_x to_y
+    set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
+    set count [expr {int(ceil($length / 45.0)) - 1}]
+    if {$count < 1 || $slack < 25.0 * $count} {
+      continue
+    }
+    for {set index 1} {$index <= $count} {incr index} {
+      set share [expr {double($index) / ($count + 1)}]
+      insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx8_ASAP7_75t_L] 0] -load_pins [list $pin] \
+        -location [list [expr {($from_x + $share * ($to_x - $from_x)) / $dbu}] \
+          [expr {($from_y + $share * ($to_y - $from_y)) / $dbu}]] \
+        -buffer_name rptbuf_ -net_name rptnet_
+    }
+    puts "fix: partition input $name, [format %.1f $slew] ps of slew and [format %.1f $slack] ps of slack at SS,\
+      [format %.1f $length] um from its driver: $count repeaters"
+    incr repeated
+    incr repeaters $count
+  }
+}
+puts "fix: $repeated partition inputs given $repeaters repeaters; $unrepeated lost theirs"
 
 # 3. Slew and load on the extracted wires (long partition outputs: the walk
 # data from bank 0's pins into the spine's OR, 399.6 ps at SS on revision A)
