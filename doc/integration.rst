@@ -110,23 +110,26 @@ of their mean.
 ========  ========  ==============  ==============================  =========================
 revision  clock     port registers  mean arrival SS / TT / FF (ps)  largest offset at SS (ps)
 ========  ========  ==============  ==============================  =========================
-A         core_clk  366             597.8 / 463.1 / 388.6           42.7 (limit 53.3)
-A         axi_clk   65              594.5 / 436.2 / 345.3           1.3
-B         core_clk  366             565.9 / 437.3 / 366.3           50.2 (limit 53.3)
-B         axi_clk   65              565.2 / 420.7 / 336.7           not read
+A         core_clk  366             599.6 / 464.5 / 389.8           41.8 (limit 53.3)
+A         axi_clk   65              597.0 / 438.3 / 347.1           not read
+B         core_clk  366             567.4 / 438.5 / 367.4           49.4 (limit 53.3)
+B         axi_clk   65              564.6 / 420.3 / 336.4           not read
 ========  ========  ==============  ==============================  =========================
 
 The means and core_clk's largest offsets are the figures of each top's
-signoff run in the route-repair run (``clock_arrival_*`` and
-``port_skew_ns`` in its report; for B the largest offset over its
-corners); the register counts and A's axi_clk offset are from the
-response-path run's report, not read again. For example, a command
-processor register clocked at 597.8 ps at SS has 586.7 ps from that edge
-to our ``cmd_data`` pins of revision A, its own clock-to-output included.
+signoff run in the input-repeater run (``clock_arrival_*`` and
+``port_skew_ns`` in its report, the largest offset over the corners); the
+register counts are from the response-path run's report, not read again.
+For example, a command processor register clocked at 599.6 ps at SS has
+586.7 ps from that edge to our ``cmd_data`` pins of revision A, its own
+clock-to-output included. The project's flat timing check reads the same
+SDC on the flat netlist, whose port registers include the partitions' own
+(the merge's behind ``cpy_ready``, for one), and there the reference came
+out at 644.8 ps (A) and 616.6 ps (B) at SS.
 The plan is about 550 ps for the core domain, with every sink under 600 ps
 and within 100 ps of the others (the specification, section Clock
-insertion); the flat clock check of the route-repair run read 744.9 ps (A)
-and 721.0 ps (B) of insertion, and the chip's trees should be matched to
+insertion); the flat clock check of the input-repeater run read 723.7 ps
+(A) and 675.8 ps (B) of insertion, and the chip's trees should be matched to
 the hand-off's timing reports, not to this table.
 
 Resets
@@ -203,13 +206,13 @@ level           share  measured                                          run
 ==============  =====  ================================================  ======
 ``zrwa_bank``   1%     0.60% (4.2 mV)                                    second pass
 ``zrwa_merge``  1%     0.35%                                             second pass
-``zrwa_top``    2%     A 1.72% (12.0 mV), B 1.73%, the worse rail       route-repair
+``zrwa_top``    2%     A 1.72% (12.0 mV), B 1.73%, the worse rail        input-repeaters
 whole block     3%     at most 2.33% (bank and top B added)              both of the above
 ==============  =====  ================================================  ======
 
-The worst points of the route-repair run's tops were not located. The
-block drew 137.25 mW (A) and 137.26 mW (B) on the bench's workload in the
-route-repair run's top signoff runs, 131.7 mW of A's in the partitions.
+The worst points of the input-repeater run's tops were not located. The
+block drew 137.27 mW (A) and 137.28 mW (B) on the bench's workload in the
+input-repeater run's top signoff runs, 131.7 mW of A's in the partitions.
 
 Revisions
 ---------
@@ -244,22 +247,24 @@ tile (19 periods of 0.192 um). It uses revision A's netlist.
 
 Both revisions were built to routed databases and GDS in the closure run,
 again in the patch run (patch record), and their tops again in the
-route-repair run, where both sign off; revision B's merge starts at 53.7%.
-The kept-pin check compares the two tops and passes (route-repair run).
+route-repair run and carried through further passes of the physical ECO in
+the input-repeater run, where both sign off; revision B's merge starts at
+53.7%. The kept-pin check compares the two tops and passes (input-repeater
+run).
 
 Known misses
 ------------
 
 Every level of both revisions signs off (``SIGNOFF PASS``): the bank and
-the merges in the patch run, both tops in the route-repair run. Two of the
+the merges in the patch run, both tops in the input-repeater run. Two of the
 project's own checks fail on both revisions, and each stands in the
 pending list of the sign-off configuration.
 
 ==========================  ===============  ======
 item                        run              figure
 ==========================  ===============  ======
-flat timing                 route-repair     A: setup -30.4 ps at SS, paths from the top into bank 3 and the merge; B: setup -81.3 ps at SS (``granted[1]`` into the merge's ``start_tag``) and hold -0.6 ps at FF inside bank 3
-flat clock tree             route-repair     ``core_clk`` insertion 744.9 ps (A) and 721.0 ps (B) at SS (limit 600), skew 151.4 and 138.2 ps at SS, 119.4 and 122.8 ps at FF (limit 100); ``axi_clk`` 638.2 and 607.6 ps
+flat timing                 input-repeaters  A: setup -3.6 ps at SS (``cpy_ready`` into the merge's ``cpy_data``); B: setup -14.4 ps at SS (``cmd_data`` into the command input's skid registers) and -5.8 ps into bank 3's ``head_valid``, hold -0.6 ps at FF inside bank 3; the port paths' budgets count from the flat netlist's reference (above)
+flat clock tree             input-repeaters  ``core_clk`` insertion 723.7 ps (A) and 675.8 ps (B) at SS (limit 600), skew 128.8 ps (A) at SS, 108.2 and 100.9 ps at FF (limit 100); ``axi_clk`` 640.8 and 607.0 ps
 ==========================  ===============  ======
 
 Building the views
@@ -279,4 +284,4 @@ command                                            writes
 =================================================  ======
 
 ``REVISION=b`` builds revision B in the same way. Both revisions' hand-off
-sets were built from the route-repair run's layouts.
+sets were built from the input-repeater run's layouts.

@@ -404,4 +404,55 @@ clocks. The stage column says where each figure comes from.
      - 22,112
      - not measured
 
+   * - input-repeaters
+     - ``zrwa_top-a``
+     - third ECO pass (split buffers beside their leaves, repeaters at partition inputs), final stage (flow)
+     - -22.5
+     - -22.5 (flow)
+     - +9.4
+     - 0
+     - 0 (router)
+     - not read
+     - not measured
+   * - input-repeaters
+     - ``zrwa_top-a``
+     - fourth ECO pass, full signoff run (SIGNOFF PASS)
+     - +4.7
+     - 0
+     - +9.4
+     - 0
+     - 0 (routing check), 0 in 242 sampled windows (drc)
+     - not read
+     - not measured
+   * - input-repeaters
+     - ``zrwa_top-a``
+     - fifth ECO pass (30 ps margin into the partitions), full signoff run (SIGNOFF PASS)
+     - +4.6
+     - 0
+     - +9.0
+     - 0
+     - 0 (routing check), 0 in 242 sampled windows (drc)
+     - not read
+     - not measured
+   * - input-repeaters
+     - ``zrwa_top-b``
+     - third ECO pass, final stage (flow)
+     - -48.5
+     - -63.1 (flow)
+     - +12.3
+     - 0
+     - 0 (router)
+     - not read
+     - not measured
+   * - input-repeaters
+     - ``zrwa_top-b``
+     - fourth ECO pass (margin, repeaters that miss setup taken out), full signoff run (SIGNOFF PASS)
+     - +7.3
+     - 0
+     - +13.2
+     - 0
+     - 0 (routing check), 0 in 242 sampled windows (drc)
+     - not read
+     - not measured
+
 Each run has a record of its own, named as the run.

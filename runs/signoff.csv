@@ -51,33 +51,33 @@ zrwa_top-a,bench_bank_updates_per_kcycle,972
 zrwa_top-a,bench_lookup_latency_cycles,8
 zrwa_top-a,bench_lookups_per_kcycle,4000
 zrwa_top-a,bench_near_full_updates_per_kcycle,500
-zrwa_top-a,cell_area_um2,3941.97
+zrwa_top-a,cell_area_um2,3971.1
 zrwa_top-a,core_area_um2,118876
 zrwa_top-a,die_area_um2,119791
 zrwa_top-a,excepted_endpoints,28
 zrwa_top-a,exceptions,8
-zrwa_top-a,hold_slack_ns,0.010709
+zrwa_top-a,hold_slack_ns,0.008985
 zrwa_top-a,max_delays_ns,1.0667
 zrwa_top-a,period_ns,1.06665
-zrwa_top-a,power_mw,137.251
-zrwa_top-a,setup_slack_ns,0.00396
+zrwa_top-a,power_mw,137.269
+zrwa_top-a,setup_slack_ns,0.004576
 zrwa_top-a,synth_cells,13597
 zrwa_top-a,timed_endpoints,19120
-zrwa_top-a,wire_length_um,418620
+zrwa_top-a,wire_length_um,418512
 zrwa_top-b,bench_bank_updates_per_kcycle,972
 zrwa_top-b,bench_lookup_latency_cycles,8
 zrwa_top-b,bench_lookups_per_kcycle,4000
 zrwa_top-b,bench_near_full_updates_per_kcycle,500
-zrwa_top-b,cell_area_um2,3950.79
+zrwa_top-b,cell_area_um2,3985.34
 zrwa_top-b,core_area_um2,116954
 zrwa_top-b,die_area_um2,117789
 zrwa_top-b,excepted_endpoints,28
 zrwa_top-b,exceptions,8
-zrwa_top-b,hold_slack_ns,0.014446
+zrwa_top-b,hold_slack_ns,0.013192
 zrwa_top-b,max_delays_ns,1.0667
 zrwa_top-b,period_ns,1.06665
-zrwa_top-b,power_mw,137.264
-zrwa_top-b,setup_slack_ns,0.007047
+zrwa_top-b,power_mw,137.279
+zrwa_top-b,setup_slack_ns,0.007265
 zrwa_top-b,synth_cells,13597
 zrwa_top-b,timed_endpoints,19120
-zrwa_top-b,wire_length_um,417830
+zrwa_top-b,wire_length_um,417667

@@ -8,22 +8,28 @@ ASAP7 at 937.5 MHz as a top level with four identical hardened bank
 partitions and a merge partition, 30 SRAMs in all, in two revisions (B gives
 a 3.648 um strip of the south edge away).
 
-![Routed top level, revision A (route-repair run)](runs/pictures/zrwa_top-a-final-route-repair.png)
+![Routed top level, revision A (input-repeater run)](runs/pictures/zrwa_top-a-final-input-repeaters.png)
 
 All five layouts sign off by the machine's `signoff` command
 (`SIGNOFF PASS`): the bank and the merges of both revisions (patch run) and
-both tops (route-repair run, `runs/route-repair.rst`), so every level of
-revision A and of revision B passes its full signoff run. The design as a
-whole is **not signed off**: two of the project's own checks fail on both
-revisions. Flat timing across the hierarchy misses setup at SS by 30.4 ps
-on A and 81.3 ps on B, on paths from the top into the partitions, and the
-flat clock check reads 744.9 ps (A) and 721.0 ps (B) of core_clk insertion
-(limit 600 ps) and 151.4 and 138.2 ps of skew (limit 100 ps); both stand in
-`signoff/pending` with their causes. The route-repair run ended the tops' physical ECO with the detailed
-router's own check and repair of the whole database, which cleared the
-spacing violations between new and held wires that had failed the
-physical-ECO run's routing and DRC checks, and mended revision B's port
-register `walk_east[73]` and its setup.
+both tops (input-repeater run, `runs/input-repeaters.rst`), so every level
+of revision A and of revision B passes its full signoff run. The design as
+a whole is **not signed off**: two of the project's own checks fail.
+Flat timing across the hierarchy misses setup at SS by 3.6 ps on revision
+A (four endpoints, an input port through the top into the merge) and by
+14.4 ps on B (input ports into the command input's skid registers, and
+5.8 ps through a partition pin), with hold -0.6 ps at FF inside bank 3 on
+B; the flat clock check reads 723.7 ps (A) and 675.8 ps (B)
+of core_clk insertion at SS (limit 600 ps), and a skew of 128.8 ps on A
+(limit 100 ps; B's 92.7 ps passes at SS, and its 100.9 ps at FF misses
+by 0.9 ps). Both stand in `signoff/pending` with their causes.
+The input-repeater run took the tops through further passes of the
+physical ECO: repeaters in front of partition inputs that the top drove
+with slow edges, which the partitions' timing views do not see, a 30 ps
+margin on paths into the partitions in the stage's repairs, and the
+buffers that split a clock leaf hung beside the leaf buffer rather than
+behind it. Flat setup went from -30.4 to -3.6 ps on A and from -81.3 to
+-14.4 ps on B, and B's flat skew at SS from 138.2 to 92.7 ps.
 The RTL is frozen (commit 128d48d, six changes since, each with its reason
 in the specification's RTL freeze).
 
@@ -39,7 +45,11 @@ response-path run's timing ECO through the flow's `fix` and `fix2` stages
 (commits 7b42e42 to 2250af6), and "route-repair" the run after that
 (`runs/route-repair.rst`), which took both tops through that stage again
 with the router's repair step and the port-register changes (commits
-61cc18c and 0562832). `runs/signoff.csv` holds the figures
+61cc18c and 0562832), and "input-repeaters" the run after that
+(`runs/input-repeaters.rst`), which took both tops from the route-repair
+run's second pass through further passes of the stage (commit 6c02ffd and
+the versions before it that the record names; A's layout from its fifth
+pass, B's from its fourth). `runs/signoff.csv` holds the figures
 of the last full run of each level. The patch run's partition layouts were
 built with the flow of commit 8ee0573 (the bank's patch stage with the setup
 margin of commit f823edd, 5 ps; the record names each).
@@ -50,54 +60,66 @@ margin of commit f823edd, 5 ps; the record names each).
 | updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full` (patch) |
 | lookup latency without contention | at most 8 cycles | 8 | bench `workload` (patch) |
 | coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level | patch |
-| core clock at SS, setup | 0 ps | bank +3.1, merge A +8.5, merge B +1.7 (patch); top A +4.0, top B +7.0 | patch; route-repair for the tops |
-| hold at SS and FF | 0 ps | bank +0.2 at FF, merge A +5.8, merge B +10.7 (patch); top A +10.7, top B +14.4 | patch; route-repair for the tops |
-| clock slew at TT | 60 ps | bank 45.9, merge A 31.3, merge B 35.7 (patch); top A 51.7, top B 48.6 | patch; route-repair for the tops |
-| port skew at the port registers | 53.3 ps | top A 42.7, top B 50.2 | route-repair |
-| flat insertion, skew | 600 ps, 100 ps | core_clk insertion 744.9 ps (A) and 721.0 ps (B) at SS, skew 151.4 and 138.2 ps at SS, 119.4 and 122.8 ps at FF; FF insertion 491.0 and 472.9 ps; axi_clk 638.2 and 607.6 ps at SS | `make checks REVISION=a|b`, route-repair |
-| flat setup and hold | 0 ps | A: setup -30.4 ps at SS (func), every other mode and corner and all hold met; B: setup -81.3 ps at SS (func), hold -0.6 ps at FF (func, inside bank 3) | `make checks REVISION=a|b`, route-repair |
-| static IR drop | 3% per rail (1% in a partition) | bank 0.60%, merge A 0.37%, merge B 0.37% (patch); top A 1.72%, top B 1.73% | patch; route-repair for the tops |
-| power on the workload | none | bank 31.3 mW, merge A 6.52 mW, merge B 6.55 mW (patch); chip 137.25 mW (A), 137.26 mW (B), the partitions counted with their own runs | patch; route-repair for the chip |
-| SLVT share | at most 25% of cells | 3.6% of the chip on both revisions (bank 3.6%; merge 3.5% A, 4.4% B; top 3.2% A, 3.1% B) | `make checks REVISION=a|b`, route-repair |
+| core clock at SS, setup | 0 ps | bank +3.1, merge A +8.5, merge B +1.7 (patch); top A +4.6, top B +7.3 | patch; input-repeaters for the tops |
+| hold at SS and FF | 0 ps | bank +0.2 at FF, merge A +5.8, merge B +10.7 (patch); top A +9.0, top B +13.2 | patch; input-repeaters for the tops |
+| clock slew at TT | 60 ps | bank 45.9, merge A 31.3, merge B 35.7 (patch); top A 51.8, top B 48.5 | patch; input-repeaters for the tops |
+| port skew at the port registers | 53.3 ps | top A 41.8, top B 49.4 | input-repeaters |
+| flat insertion, skew | 600 ps, 100 ps | core_clk insertion 723.7 ps (A) and 675.8 ps (B) at SS, skew 128.8 and 92.7 ps at SS (B passes), 108.2 and 100.9 ps at FF; FF insertion 480.1 and 451.6 ps; axi_clk 640.8 and 607.0 ps at SS | `make checks REVISION=a|b`, input-repeaters |
+| flat setup and hold | 0 ps | A: setup -3.6 ps at SS (func; four endpoints, `cpy_ready` into the merge's `cpy_data`), every other mode and corner and all hold met; B: setup -14.4 ps at SS (func; `cmd_data` inputs into `u_command_input.skid_data`, whose budgets flat timing counts from 616.6 ps; -5.8 ps into bank 3's `head_valid`), hold -0.6 ps at FF (func, inside bank 3, as before), both shift corners met | `make checks REVISION=a|b`, input-repeaters |
+| static IR drop | 3% per rail (1% in a partition) | bank 0.60%, merge A 0.37%, merge B 0.37% (patch); top A 1.72%, top B 1.73% | patch; input-repeaters for the tops |
+| power on the workload | none | bank 31.3 mW, merge A 6.52 mW, merge B 6.55 mW (patch); chip 137.27 mW (A), 137.28 mW (B), the partitions counted with their own runs | patch; input-repeaters for the chip |
+| SLVT share | at most 25% of cells | 3.6% of the chip on both revisions (bank 3.6%; merge 3.5% A, 4.4% B; top 3.3% A, 3.2% B) | `make checks REVISION=a|b`, input-repeaters |
 | starting utilization | bank 52%, merge 50% (B 54%) | bank 51.6%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b`, route-repair |
 | outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,936.7, 4,811.9 (B 4,491.1), 119,791 | patch |
-| DRC, LVS, equivalence | clean | clean at every level: bank and both merges (patch), both tops (router violations 0, DRC 0 in the deck's 242 sampled windows of 1,210, which signoff draws) | patch; route-repair for the tops |
-| full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B (patch), top A, top B (route-repair) | patch; route-repair |
-| kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins` and `make check-kept-pins-faults`, route-repair |
+| DRC, LVS, equivalence | clean | clean at every level: bank and both merges (patch), both tops (router violations 0, DRC 0 in the deck's 242 sampled windows of 1,210, which signoff draws) | patch; input-repeaters for the tops |
+| full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B (patch), top A, top B (input-repeaters) | patch; input-repeaters |
+| kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins` and `make check-kept-pins-faults`, input-repeaters |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause, and the
-route-repair record gives the paths:
+input-repeater record gives the paths:
 
-- `flat_timing`: setup at SS across the hierarchy, -30.4 ps on revision A
-  (`command_data[23]` into bank 3's `head_valid`, `granted[1]` into the
-  merge's `start_zone`, `cpy_ready` into the merge's `cpy_data`) and
-  -81.3 ps on revision B (`granted[1]` into the merge's `start_tag`), and
-  hold -0.6 ps at FF on B inside bank 3, which the bank's own run meets by
-  +0.2 ps. The tops' signoff runs meet these paths at the partitions' pins
-  with their models. Two causes are seen: the top's registers are clocked
-  up to 80 ps after the partitions' capture registers (the flat clock
-  tree below), and the top drives some partition inputs over long wires
-  with up to 423 ps of slew, against the BUFx4 that each partition was
-  closed with. A BUFx4 at those pins, tried in the physical ECO, took
-  167 ps itself on the long wire in front of it; the wires want repeaters
-  along them, which only placement gives. Every other mode and corner
+- `flat_timing`: setup at SS in the functional mode, -3.6 ps on revision A
+  (four endpoints: the input port `cpy_ready` through the top into the
+  merge's `cpy_data`, behind a repeater 3.8 um from its driver that the
+  stage as it now stands neither places nor keeps; the sixth pass that took
+  it out stopped with signal 11 inside `repair_timing` and was not run
+  again) and -14.4 ps on B (the `cmd_data` inputs into the command input's
+  skid registers, through hold buffers; and -5.8 ps from
+  `command_data[125]` into bank 3's `head_valid`), with hold -0.6 ps at FF
+  inside bank 3 on B, which the
+  bank's own run meets by +0.2 ps. The worst of these are port paths: the
+  flat check counts their budgets from the reference that the SDC finds in
+  the flat netlist, whose port registers include the partitions' own,
+  644.8 ps (A) and 616.6 ps (B) at SS, where the tops' signoff runs count
+  from their port registers' mean, 599.6 and 567.4 ps; the hand-off's
+  flat timing summary, whose stand-alone SDC counts from those means, reads
+  A at +1.7 ps and B at -5.8 ps (bank 3's `head_valid`). The partitions'
+  input slews, which the
+  route-repair run's misses came from, are now repeated where the slack
+  allows, and what is left is within the 5% derate of the clock trees'
+  insertion (about 30 ps a side at 600 ps). Every other mode and corner
   passes.
-- `clock_tree`: core_clk insertion 744.9 ps (A) and 721.0 ps (B) at SS
-  (limit 600), skew 151.4 and 138.2 ps at SS, 119.4 and 122.8 ps at FF
-  (limit 100); axi_clk 638.2 and 607.6 ps. The top's trunk and register
-  tree put its registers at 583 to 745 ps at SS; the register tree's east
-  branch (`clknet_3_7_0`, one BUFx12 driving 21 leaf buffers, 89 to 107 ps
-  of slew at their inputs) is the latest; the partitions' feeds follow a
-  late axi_clk tree; and the bank's own tree was not rebuilt to the
-  specification's budget. This wants the trees built again from the
-  top's clock tree stage, with the bank's rebuilt first.
-- Revision B's port skew passes with 3.1 ps to spare (50.2 ps against
+- `clock_tree`: core_clk insertion 723.7 ps (A) and 675.8 ps (B) at SS
+  (limit 600), skew 128.8 ps (A) at SS, and 108.2 ps (A) and 100.9 ps (B)
+  at FF (limit 100; B's 92.7 ps at SS passes); axi_clk 640.8 and 607.0 ps.
+  The banks' own sinks alone reach 703.7 ps (A) and 675.0 ps (B): their
+  pins at about 340 to 380 ps behind a trunk of nine BUFx16f stages, and
+  the bank's own tree adds 251 to 322 ps in flat timing. Trials at the
+  clock tree stage (input-repeater record) brought the trunk's end 30 ps
+  earlier with a stage every 80 um, and the bank's tree 14.5 ps earlier on
+  average with its clock gates sized for their load; both trees want a
+  new build, the bank's first and then the top's from its clock tree
+  stage, which is about 8.5 hours of flow and signoff together and was not
+  started in this run.
+- Revision B's port skew passes with 3.9 ps to spare (49.4 ps against
   53.3 ps), the least margin of any signoff figure.
-- No `make signoff` has run from a clean checkout end to end, `signoff run
-  --release` was not run (it admits no open item, and the two above are
-  open), and no release has been made.
+- No `make signoff` has run from a clean checkout end to end: at this
+  machine's speed it takes about 9 to 10 hours (bank about 3.5 hours,
+  each top about 5 hours after it, signoff about 1 hour), longer than one
+  working session here. `signoff run --release` was not run (it admits no
+  open item, and the two above are open), and no release has been made.
 
 The four-state reset simulation passes on the RTL. Mutant survivors that
 still want a test, and those that no port test reaches, are listed in
@@ -170,13 +192,17 @@ the build cache and ran these steps one at a time (`runs/closure.rst`,
 `runs/patch.rst`, `runs/route-repair.rst`); no single `make signoff` from a clean checkout has run
 end to end. The stages can be run one at a time:
 
-    make synth|floorplan|place|timing|cts|grt|route|patch|eco|fix|fix2|final|gds|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b
+    make synth|floorplan|place|timing|cts|grt|route|patch|eco|fix|fix2|fix3|fix4|final|gds|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b
 
 At the top, `fix` and `fix2` are the two passes of the physical ECO
-(`flow/fix.tcl`): repairs on the routed and extracted database (tie cells
-beside constant outputs, clock leaves split where the wire makes the slew,
-port registers moved towards the mean clock arrival, slew, setup and hold),
-then only the changed nets routed again with every other routed net held
+(`flow/fix.tcl`; `fix3` to `fix6` are further passes of the same stage,
+which take a database that an earlier version of it built on through the
+current one): repairs on the routed and extracted database
+(tie cells beside constant outputs, clock leaves split where the wire makes
+the slew, with the new buffer beside the leaf buffer, port registers moved
+towards the mean clock arrival, repeaters in front of partition inputs that
+the top drives with a slow edge, slew, setup and hold), then only the
+changed nets routed again with every other routed net held
 (`flow/fix_route.sh`, `flow/hold_wires.py`), and last the detailed
 router's own check and repair of the whole database, which reroutes only
 the nets at its markers (`flow/fix_clean.tcl`; it applies the spacing
@@ -233,6 +259,6 @@ bank the worst difference was 0.66 ps. `make check-liberty-model-faults`
 shows it failing on a model with one arc 25 ps out. On the patch run's
 revision A the hand-off was built and the bank's model and flat timing
 agree (patch record). Both revisions' hand-offs were built again on the
-route-repair run's layouts (`make -j2 handoff REVISION=a|b
-HANDOFF_THREADS=1`), and `make check-liberty-model` passed on both (worst
-difference 0.67 ps; route-repair record).
+route-repair run's layouts and again on the input-repeater run's (`make
+-j2 handoff REVISION=a|b HANDOFF_THREADS=1`), and `make check-liberty-model`
+passed on both (worst difference 0.67 ps; input-repeater record).
