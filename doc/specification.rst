@@ -904,27 +904,42 @@ budget is set as target arrivals at SS:
 
 A partition's mean internal path is taken as the midpoint of the rising
 ``min_clock_tree_path`` and ``max_clock_tree_path`` of its timing view. The
-latest sink then lands at about T + 260 = 550 ps. The ``core_clk`` trunk
-runs from the east pin along the spine, with a stage about every 60 um and
-one at each bank's clock pin west of the blocked stretch. Each partition's
-pin has a feed buffer beside it, and the top's register trees have one root
-buffer, each hung from the nearest stage. The feeds are then grown by delay
-cells until each is within 12 ps of its target. ``axi_clk`` gets its own
-tree from its own pin, hung from one root buffer that is delayed in the same
-way until the mean arrival of its flip-flops meets the top's core_clk
-registers' target: the two clocks' rising edges are aligned at their pins,
-and the paths between the command side and the AXI4-Lite slave count on the
-two trees arriving together. SRAM clock pins are taken off the macro tree
-and placed on the register tree. On the global routes every clock net whose
-sinks see more than 70 ps at SS gets a larger driver, or, where its wire
-sets the slew, copies of its buffer beside its far sinks, so that no clock
-pin exceeds the 60 ps limit at TT.
+latest sink then lands at about T + 260 = 550 ps.
 
-One branch is skewed on purpose. The response register's clock gate sits
-on the register tree with fewer levels than the free registers below it, and
-its sinks came 23 to 29 ps before the register mean; its worst path starts
-at the return queues' release, clocked at about the mean, and lost about
-66 ps to that skew after the derates. The clock tree stage therefore puts
+A partition's tree is built level by level, with every sink four cells from
+the pin: root, branch, twig and leaf buffer above a free flip-flop; root,
+branch, twig and a buffer beside the pin above an SRAM clock pin; root,
+branch, clock gate and leaf above a gated flip-flop, or root, clock gate,
+twig and leaf where the gate drives more than two leaves. A leaf holds at
+most 24 sinks within 30 um (50 um behind a clock gate), a twig at most
+8 leaves within 40 um, a branch at most 8 twigs or gates within 80 um; each
+group is found by halving its set along the longer side, and its buffer sits
+at its centre. Each clock gate is sized for its leaves. The leaves are then
+balanced by delay cells: every leaf that reaches its sinks more than 25 ps
+before the latest leaf gets one more in front of it, until none does.
+
+The ``core_clk`` trunk runs from the east pin along the spine, with a stage
+about every 80 um and one at each bank's clock pin west of the blocked
+stretch. Each partition's pin has a feed buffer beside it, hung from the
+nearest stage. The top's own flip-flops get branches built as in a partition
+(at most four leaves behind a gate before it takes a branch's place), and
+each branch hangs from a rib buffer beside the nearest stage. The feeds and
+the ribs are then grown by delay cells until each is within 12 ps of its
+target. ``axi_clk`` gets its own tree from its own pin, hung from one root
+buffer that is delayed in the same way until the mean arrival of its
+flip-flops meets the top's core_clk registers' target: the two clocks'
+rising edges are aligned at their pins, and the paths between the command
+side and the AXI4-Lite slave count on the two trees arriving together. On
+the global routes every clock net whose sinks see more than 70 ps at SS gets
+a larger driver, or, where its wire sets the slew, copies of its buffer
+beside its far sinks, hung beside the leaf buffer rather than behind it, so
+that no clock pin exceeds the 60 ps limit at TT.
+
+One branch is skewed on purpose. With the tree builder's register tree the
+response register's clock gate had fewer levels above it than the free
+registers, and its sinks came 23 to 29 ps before the register mean; its
+worst path starts at the return queues' release, clocked at about the mean,
+and lost about 66 ps to that skew after the derates. The clock tree stage therefore puts
 delay cells ahead of that gate until its sinks' mean is 40 ps after the
 register mean, and the patch stage checks it again on the extracted wires.
 ``axi_clk``'s pin drives a buffer beside it, which drives the wire to its

@@ -9,6 +9,8 @@
 
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+source flow/clock_tree.tcl
+
 proc um_to_dbu {value} { expr {round($value * $::dbu)} }
 
 proc master {name} {
@@ -32,24 +34,6 @@ proc new_buffer {name master_name x y input output} {
   $inst setLocation [um_to_dbu $x] [um_to_dbu $y]
   $inst setPlacementStatus PLACED
   return $inst
-}
-
-# Clock gates sized for their load
-proc size_clock_gates {} {
-  set count 0
-  foreach inst [$::block getInsts] {
-    if {![string match ICG* [[$inst getMaster] getName]]} {
-      continue
-    }
-    set net [[$inst findITerm GCLK] getNet]
-    set loads [expr {$net eq "NULL" ? 0 : [$net getITermCount] - 1}]
-    set size [expr {$loads > 48 ? "x4" : $loads > 16 ? "x2" : ""}]
-    if {$size ne ""} {
-      $inst swapMaster [master ICG${size}_ASAP7_75t_R]
-      incr count
-    }
-  }
-  puts "clock top: $count clock gates upsized"
 }
 
 # Partition clock pins held off the register tree, with their places
@@ -120,10 +104,10 @@ proc register_mean {{clock core_clk}} {
 }
 
 # Trunk along the spine from the east clock pin, one stage about every
-# 60 um and one at each bank pin west of the blocked stretch. Each
-# partition's feed and the register tree's root hang from the nearest stage
+# 80 um and one at each bank pin west of the blocked stretch. Each
+# partition's feed and each register branch hang from the nearest stage
 # through a chain of delay cells that the balancing grows.
-proc build_trunk {partitions} {
+proc build_trunk {partitions branches} {
   set port_net [$::block findNet core_clk]
   set port [lindex [$port_net getBTerms] 0]
   set box [$port getBBox]
@@ -131,8 +115,11 @@ proc build_trunk {partitions} {
   set die_width [expr {[[$::block getDieArea] xMax] / double($::dbu)}]
 
   # Stage places, east to west: one in the east rows, one west of the
-  # blocked stretch, then about every 60 um to the farthest bank's pin (at
-  # 110 um a stage's net read up to 90.5 ps at TT on the global routes)
+  # blocked stretch, then about every 80 um to the farthest bank's pin (at
+  # 110 um a stage's net read up to 90.5 ps at TT on the global routes; at
+  # 60 um the trunk reached the farthest bank at 299.2 ps at SS, at 80 um
+  # at 269.4 ps with stage slews of 25 to 37 ps, trials of this stage, and
+  # larger stage cells were slower)
   set blocked_west [expr {$die_width}]
   foreach blockage [$::block getBlockages] {
     set blocked_west [expr {min($blocked_west, [[$blockage getBBox] xMin] / double($::dbu))}]
@@ -140,7 +127,7 @@ proc build_trunk {partitions} {
   set places [list [expr {$die_width - 8.0}] [expr {$blocked_west - 4.0}]]
   set farthest [tcl::mathfunc::min {*}[lmap {name cell iterm x y} $partitions {set x}]]
   set last [lindex $places end]
-  set segments [expr {int(ceil(($last - $farthest) / 60.0))}]
+  set segments [expr {int(ceil(($last - $farthest) / 80.0))}]
   for {set index 1} {$index <= $segments} {incr index} {
     lappend places [expr {$last - ($last - $farthest) * $index / $segments}]
   }
@@ -175,34 +162,29 @@ proc build_trunk {partitions} {
     lappend feeds $name [$iterm getNet] [list $feed_x $feed_y] $nearest
   }
 
-  # The register trees' roots (the tree builder splits the clock gates and
-  # the flip-flops) move to one root buffer at their centre, fed from the
-  # stage nearest it
-  set roots {}
-  foreach iterm [$port_net getITerms] {
-    if {![string match clkbuf_trunk_* [[$iterm getInst] getName]]} {
-      lappend roots $iterm
+  # Each register branch (flow/clock_tree.tcl) is a feed of its own, driven
+  # by a rib buffer beside the stage nearest it, so that the stage's own net
+  # stays short and the rib's delay chain grows there. Hung on the stages
+  # directly, 42 branches put the trunk's end at 325.3 ps at SS against
+  # 269.4 ps without them (trials of this stage).
+  if {![llength $branches]} {
+    error "no register branch on core_clk"
+  }
+  foreach branch $branches {
+    lassign [$branch getLocation] x y
+    set x [expr {$x / double($::dbu)}]
+    set nearest [lindex [lsort -real -index 0 [lmap {stage_x net} $stages {list [expr {abs($stage_x - $x)}] [list $stage_x $net]}]] 0 1]
+    lassign $nearest stage_x stage_net
+    if {![regexp {^clkbuf_branch_([0-9]+)$} [$branch getName] -> number]} {
+      error "unexpected register branch [$branch getName]"
     }
+    set rib [new_clock_net clknet_rib_$number]
+    set rib_y [expr {$spine_y - 2.0}]
+    new_buffer clkbuf_rib_$number BUFx16f_ASAP7_75t_SL $stage_x $rib_y $stage_net $rib
+    [$branch findITerm A] connect $rib
+    lappend feeds registers_$number $rib [list $stage_x $rib_y] $stage_net
   }
-  if {![llength $roots]} {
-    error "no register tree on core_clk"
-  }
-  set tree [new_clock_net clknet_register_root]
-  set sum_x 0.0
-  set sum_y 0.0
-  foreach iterm $roots {
-    lassign [[$iterm getInst] getLocation] x y
-    set sum_x [expr {$sum_x + $x / double($::dbu)}]
-    set sum_y [expr {$sum_y + $y / double($::dbu)}]
-    $iterm disconnect
-    $iterm connect $tree
-  }
-  set root_x [expr {$sum_x / [llength $roots]}]
-  set root_y [expr {$sum_y / [llength $roots]}]
-  set nearest [lindex [lsort -real -index 0 [lmap {stage_x net} $stages {list [expr {abs($stage_x - $root_x)}] $net}]] 0 1]
-  new_buffer clkbuf_register_root BUFx12_ASAP7_75t_L $root_x $root_y $nearest $tree
-  lappend feeds registers $tree [list $root_x $root_y] $nearest
-  puts "clock top: [llength $roots] register tree roots at [format {%.1f %.1f} $root_x $root_y]"
+  puts "clock top: [llength $branches] register branches on the trunk"
   puts "clock top: trunk of [llength $places] stages at x [lmap x $places {format %.1f $x}]"
   return $feeds
 }
@@ -277,6 +259,31 @@ proc add_delay {name feed_net place delay_cell} {
   [$driver findITerm A] connect $output
 }
 
+# Flip-flop clock pins under a clock net (flow/clock_tree.tcl)
+proc tree_sink_pins {net} {
+  return [lmap iterm [tree_walk $net tree_is_flop] {
+    string cat [[$iterm getInst] getName] / [[$iterm getMTerm] getName]
+  }]
+}
+
+# Mean late arrival over the flip-flops of one register branch
+proc branch_mean {net} {
+  set total 0.0
+  set count 0
+  foreach name [tree_sink_pins $net] {
+    set pin [sta::find_pin $name]
+    if {$pin eq ""} {
+      error "no timing pin $name"
+    }
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+    incr count
+  }
+  if {$count == 0} {
+    error "no flip-flop under [$net getName]"
+  }
+  return [expr {$total / $count}]
+}
+
 # Each feed's arrival and its target: T is set by the feed that comes latest
 # against its offset. Returns a dict of name to {arrival target}.
 proc feed_targets {feeds} {
@@ -286,6 +293,8 @@ proc feed_targets {feeds} {
   foreach {name net place stage} $feeds {
     if {$name eq "registers"} {
       dict set arrivals $name [register_mean]
+    } elseif {[string match registers_* $name]} {
+      dict set arrivals $name [branch_mean $net]
     } elseif {$name eq "axi"} {
       dict set arrivals $name [register_mean axi_clk]
     } else {
@@ -296,7 +305,9 @@ proc feed_targets {feeds} {
   set offsets [dict create registers $bank_path axi $bank_path]
   set common 0.0
   dict for {name value} $arrivals {
-    if {![dict exists $offsets $name]} {
+    if {[string match registers_* $name]} {
+      dict set offsets $name $bank_path
+    } elseif {![dict exists $offsets $name]} {
       dict set offsets $name [expr {[string match u_merge* $name] ? $bank_path - $merge_path : 0.0}]
     }
     set common [expr {max($common, $value - [dict get $offsets $name])}]
@@ -362,7 +373,7 @@ proc feed_chain {net} {
         set driver [$iterm getInst]
       }
     }
-    if {$driver eq "" || ![regexp {^(clkbuf_feed_|clkbuf_register_root$|clkbuf_axi_root$|clkdly_)} [$driver getName]]} {
+    if {$driver eq "" || ![regexp {^(clkbuf_feed_|clkbuf_register_root$|clkbuf_rib_[0-9]+$|clkbuf_axi_root$|clkdly_)} [$driver getName]]} {
       break
     }
     lappend cells $driver
@@ -418,16 +429,24 @@ proc recover_feeds {} {
   set feeds {}
   foreach inst [$::block getInsts] {
     set name [$inst getName]
-    if {![regexp {^clkbuf_(feed_(.*)|register_root|axi_root)$} $name -> whole partition]} {
+    if {![regexp {^clkbuf_(feed_(.*)|register_root|rib_([0-9]+)|axi_root)$} $name -> whole partition branch]} {
       continue
     }
     lassign [$inst getLocation] x y
     set net [[$inst findITerm Y] getNet]
-    lappend feeds [expr {$partition ne "" ? $partition : $whole eq "axi_root" ? "axi" : "registers"}] $net \
-      [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] [[$inst findITerm A] getNet]
+    set feed [expr {$partition ne "" ? $partition : $branch ne "" ? "registers_$branch" :
+      $whole eq "axi_root" ? "axi" : "registers"}]
+    lappend feeds $feed $net [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]] [[$inst findITerm A] getNet]
   }
-  if {[llength $feeds] != 28} {
-    error "expected 7 clock feeds, found [expr {[llength $feeds] / 4}]"
+  # Five partition feeds, axi_clk's root and at least one register feed
+  set names [lmap {name net place stage} $feeds {set name}]
+  foreach name {u_bank_0 u_bank_1 u_bank_2 u_bank_3 u_merge axi} {
+    if {[lsearch -exact $names $name] < 0} {
+      error "no clock feed $name"
+    }
+  }
+  if {[llength $feeds] < 28} {
+    error "expected at least 7 clock feeds, found [expr {[llength $feeds] / 4}]"
   }
   return $feeds
 }

@@ -1,5 +1,6 @@
-# Clock tree: register tree with the SRAM clock pins hung on its leaves,
-# then setup and hold repair at SS and FF with the SDC read again
+# Clock tree: a partition's tree and the top's register branches built level
+# by level, the top's trunk and feeds, then setup and hold repair at SS and
+# FF with the SDC read again
 source flow/kit.tcl
 read_db build/$::env(DESIGN)/place/place.odb
 design_settings
@@ -32,108 +33,40 @@ foreach inst [$block getInsts] {
 }
 puts "clock tree: [expr {[llength $sram_clocks] / 2}] SRAM clock pins held off the tree"
 
-# At the top, the partitions' clock pins are fed from a trunk of their own,
-# and the clock gates are sized for their load
+# At the top, the partitions' clock pins are fed from a trunk of their own
 if {$::env(LEVEL) eq "zrwa_top"} {
   source flow/clock_top.tcl
-  size_clock_gates
   set partition_clocks [hold_partition_clocks]
 }
 
-# Register tree, LVT buffers as the flip-flops. The top's registers spread
-# over the whole band, and with the partitions' leaves (24 sinks within
-# 40 um) and the tree builder's own buffer distance its leaf and branch nets
-# read up to 150.3 and 178.6 ps at TT on the global routes (a trial of this
-# build), against signoff's 60 ps: its leaves are smaller and its buffers
-# closer.
-if {$::env(LEVEL) eq "zrwa_top"} {
-  set tree_args {-sink_clustering_size 12 -sink_clustering_max_diameter 20 -distance_between_buffers 40}
+# A partition's tree is built level by level (flow/clock_tree.tcl), and
+# each clock gate is sized for its load there
+source flow/clock_tree.tcl
+if {$::env(LEVEL) ne "zrwa_top"} {
+  build_level_tree [[$block findBTerm core_clk] getNet] $sram_clocks
 } else {
-  set tree_args {-sink_clustering_size 24 -sink_clustering_max_diameter 40}
+  # The top's flip-flops: branches built level by level, which hang from the
+  # trunk below (flow/clock_top.tcl). The tree builder's register tree under
+  # one root reached them at 512.2 ps at SS with a trunk stage every 80 um
+  # (a trial of this stage), against a target of about 480 ps once the
+  # banks' own trees were rebuilt. axi_clk's 72 flip-flops keep the tree
+  # builder's tree. Its leaves are small and its buffers close: with 24 sinks
+  # within 40 um and its own buffer distance, the top's leaf and branch nets
+  # read up to 150.3 and 178.6 ps at TT on the global routes (a trial of the
+  # floorplan revision), against signoff's 60 ps.
+  if {[llength $sram_clocks]} {
+    error "clock tree: the top's flow has no place for SRAM clock pins"
+  }
+  set register_branches [build_level_tree [$block findNet core_clk] {} 0]
+  clock_tree_synthesis -clk_nets axi_clk -root_buf BUFx12_ASAP7_75t_L \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
+    -sink_clustering_enable -sink_clustering_size 12 -sink_clustering_max_diameter 20 \
+    -distance_between_buffers 40 -balance_levels
 }
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L \
-  -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
-  -sink_clustering_enable {*}$tree_args -balance_levels
 
-# Each SRAM clock pin joins the leaf net of the nearest tree buffer that
-# clocks flip-flops and hangs, through buffers alone, from the net that the
-# pin was on. A buffer behind a clock gate would clock the SRAM only when the
-# gate is open.
-proc root_through_buffers {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      }
-    }
-    if {$driver eq "" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
-      return $net
-    }
-    set net [[[$driver getInst] findITerm A] getNet]
-  }
-  return $net
-}
-set leaves {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
-    continue
-  }
-  set net [[$inst findITerm Y] getNet]
-  if {$net eq "NULL"} {
-    continue
-  }
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      lappend leaves $inst $net [[root_through_buffers $net] getName]
-      break
-    }
-  }
-}
-if {[llength $sram_clocks] > 0 && [llength $leaves] == 0} {
-  error "no leaf buffer of the register tree found"
-}
-# Each SRAM clock pin gets a buffer of its own beside it, driven from the net
-# that feeds the nearest such leaf buffer, so the SRAM sits at the leaves'
-# depth with a short wire. Hung on a leaf net itself, its wire ran up to
-# 60 um and the SRAM was clocked 180 ps after the registers that feed it.
-set index 0
-foreach {iterm root} $sram_clocks {
-  set box [$iterm getBBox]
-  set x [$box xCenter]
-  set y [$box yCenter]
-  set best ""
-  set best_distance inf
-  foreach {buffer net source} $leaves {
-    if {$source ne [$root getName]} {
-      continue
-    }
-    lassign [$buffer getLocation] bx by
-    set distance [expr {abs($bx - $x) + abs($by - $y)}]
-    if {$distance < $best_distance} {
-      set best_distance $distance
-      set best $buffer
-    }
-  }
-  if {$best eq ""} {
-    error "no ungated leaf of [$root getName] for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-  }
-  set feed [[$best findITerm A] getNet]
-  set driver [odb::dbInst_create $block [$best getMaster] clkbuf_sram_$index]
-  set net [odb::dbNet_create $block clknet_sram_$index]
-  $net setSigType CLOCK
-  [$driver findITerm A] connect $feed
-  [$driver findITerm Y] connect $net
-  $iterm connect $net
-  $driver setLocation [expr {int($x)}] [expr {int($y)}]
-  $driver setPlacementStatus PLACED
-  incr index
-}
-puts "clock tree: $index SRAM clock buffers"
-
-# Trunk and feeds at the top, from the register trees' roots
+# Trunk and feeds at the top, with the register branches
 if {$::env(LEVEL) eq "zrwa_top"} {
-  set clock_feeds [build_trunk $partition_clocks]
+  set clock_feeds [build_trunk $partition_clocks $register_branches]
   lappend clock_feeds {*}[build_axi_root]
 }
 
@@ -146,7 +79,22 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_clock_nets
 detailed_placement
+if {$::env(LEVEL) ne "zrwa_top"} {
+  balance_partition_leaves 25.0
+  detailed_placement
+  estimate_parasitics -placement
+  report_partition_tree
+}
 if {$::env(LEVEL) eq "zrwa_top"} {
+  # Leaves balanced within each register branch first, then the branches as
+  # feeds: the branches alone left the top's flip-flops at 460.7 to 526.6 ps
+  # at SS (a trial of this stage)
+  set groups {}
+  foreach branch $register_branches {
+    lappend groups [leaves_below [[$branch findITerm Y] getNet]]
+  }
+  balance_partition_leaves 25.0 $groups
+  detailed_placement
   balance_feeds $clock_feeds 12.0 -placement
   # The response register 40 ps after the register mean (flow/clock_top.tcl),
   # here already so that every repair sees it

@@ -206,47 +206,8 @@ proc clock_sink_pins {net} {
   }
   return $pins
 }
-# A split buffer hung on the leaf net itself clocks its sinks one buffer
-# later than the leaf's others: on the route-repair run's revision B the
-# first pass so split leaf 57 (u_spine.granted[0] and [1], last_grant[0],
-# u_dispatch.bank_ready_seen[2]) and leaf 46 (left_opcode[0] and [1]), and
-# flat timing read them at 704.8 to 721.0 ps at SS against a mean of
-# 604.6 ps; they set the flat skew (138.2 ps), and granted[1] launches the
-# worst flat path (-81.3 ps). A split buffer therefore hangs from the net
-# into the leaf buffer, as the leaf buffer's sibling, where that buffer is a
-# plain buffer (never across a clock gate). Returns 1 if it moved.
-proc hang_beside_leaf {buffer} {
-  set input [$buffer findITerm A]
-  set leaf [$input getNet]
-  # Only a leaf of the tree builder: a buffer that already hangs beside one
-  # stays where it is
-  if {$leaf eq "NULL" || ![string match *leaf* [$leaf getName]]} {
-    return 0
-  }
-  set driver ""
-  foreach iterm [$leaf getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver [$iterm getInst]
-    }
-  }
-  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]
-      || [string match clkbuf_fix_* [$driver getName]]} {
-    return 0
-  }
-  set flops 0
-  foreach iterm [$leaf getITerms] {
-    if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-      incr flops
-    }
-  }
-  set above [[$driver findITerm A] getNet]
-  if {$flops == 0 || $above eq "NULL"} {
-    return 0
-  }
-  $input disconnect
-  $input connect $above
-  return 1
-}
+# Split clock buffers hang beside their leaf buffer (flow/clock_leaves.tcl)
+source flow/clock_leaves.tcl
 # Split buffers of an earlier pass that still hang on their leaf net move up
 set rehung {}
 foreach inst [$block getInsts] {

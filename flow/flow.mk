@@ -92,7 +92,7 @@ mkdir -p $(@D)
 $(call flow_env,$(1)) CORNERS="$(ROUTE_CORNERS)" FROM=$(call final_from,$(1)) OUT=$(@D) openroad -no_splash -exit -log $(@D)/$(2).log flow/$(2).tcl \
   > $(@D)/$(2).out 2>&1 || { tail -5 $(@D)/$(2).out; exit 1; }
 endef
-build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl flow/port_skew.tcl
+build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl flow/clock_tree.tcl flow/port_skew.tcl
 	$(call stage_recipe,$*,cts)
 # Global routing: clock leaves on the tree, the repair rounds, clock leaves
 # again on their result
@@ -108,7 +108,7 @@ build/%/route/route.odb: build/%/grt/grt.odb flow/route.tcl
 # Patch: repairs that need new cells or drive strengths on the routed
 # database, routed again incrementally; then the ECO's flavour swaps, which
 # need no new wire
-build/%/patch/patch.odb: build/%/route/route.odb flow/patch.tcl flow/clock_top.tcl
+build/%/patch/patch.odb: build/%/route/route.odb flow/patch.tcl flow/clock_top.tcl flow/clock_leaves.tcl
 	$(call stage_recipe,$*,patch)
 build/%/eco/eco.odb: build/%/patch/patch.odb flow/eco.tcl flow/eco_apply.tcl
 	$(call stage_recipe,$*,eco)
@@ -121,7 +121,7 @@ build/%/eco/eco.odb: build/%/patch/patch.odb flow/eco.tcl flow/eco_apply.tcl
 # ends with a check and repair of the whole released database by the
 # detailed router (flow/fix_clean.tcl), for the spacing rules that it does
 # not apply against held wires.
-FIX_SCRIPTS = flow/fix.tcl flow/hold_wires.py flow/fix_route.tcl flow/fix_route.sh flow/fix_clean.tcl
+FIX_SCRIPTS = flow/fix.tcl flow/clock_leaves.tcl flow/hold_wires.py flow/fix_route.tcl flow/fix_route.sh flow/fix_clean.tcl
 define fix_recipe
 mkdir -p $(@D)
 $(call flow_env,$(1)) CORNERS="$(ROUTE_CORNERS)" FIX_FROM=$(2) OUT=$(@D) openroad -no_splash -exit -log $(@D)/fix.log \

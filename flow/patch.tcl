@@ -64,6 +64,7 @@ foreach net [$block getNets] {
 
 source flow/grt_settings.tcl
 global_route -start_incremental
+source flow/clock_leaves.tcl
 
 # Clock leaves. Signoff judges the slew at the flip-flops' and SRAMs' clock
 # pins at TT against 60 ps. This stage loads SS and FF, and SS reads at
@@ -159,7 +160,13 @@ proc repair_clock_slew {limit} {
       -location [list $x $y] -buffer_name clkbuf_patch_ -net_name clknet_patch_
     set leaf [[lindex $load_iterms 0] getNet]
     $leaf setSigType CLOCK
-    puts "patch:   [llength $loads] sinks on [$leaf getName], driven from a buffer at [format {%.1f %.1f} $x $y]"
+    set how ""
+    foreach iterm [$leaf getITerms] {
+      if {[$iterm isOutputSignal] && [hang_beside_leaf [$iterm getInst]]} {
+        set how ", beside the leaf buffer on its input net"
+      }
+    }
+    puts "patch:   [llength $loads] sinks on [$leaf getName], driven from a buffer at [format {%.1f %.1f} $x $y]$how"
     incr split
   }
   puts "patch: $sized clock drivers upsized, $split leaves split"
@@ -219,8 +226,11 @@ if {!$is_top} {
 }
 # The top's AXI4-Lite inputs lost up to 25 ps of hold in the new detailed
 # route (revision B's aw_offset[2]: repaired here, -20.2 ps at SS in its
-# signoff run), so the top keeps 20 ps
-repair_timing -hold -hold_margin [expr {$is_top ? 20 : 5}] -max_buffer_percent 10
+# signoff run), so the top keeps 20 ps. A partition keeps 10 ps: flat timing
+# read hold inside a bank 0.8 ps worse than the bank's own run (the
+# input-repeater run's revision B, bank 3: u_control.stage_entry[0] into
+# u_inflight.entry_slot[158], -0.6 ps at FF where the bank met +0.2 ps)
+repair_timing -hold -hold_margin [expr {$is_top ? 20 : 10}] -max_buffer_percent 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legal places for new and resized cells alone: every other cell is locked
