@@ -57,12 +57,18 @@ SIGNOFF_CONFIGS := zrwa_bank zrwa_merge:a zrwa_merge:b zrwa_top:a zrwa_top:b
 # Extra arguments of each signoff run, for example --record
 SIGNOFF_ARGS ?=
 .PHONY: signoff signoff-layouts signoff-runs signoff-checks
+# The three partitions build side by side, then the two tops side by side
+# (FLOW_THREADS threads each)
 signoff-layouts:
+	$(MAKE) -j3 layout-zrwa_bank layout-zrwa_merge-a layout-zrwa_merge-b
+	$(MAKE) -j2 layout-zrwa_top-a layout-zrwa_top-b
+.PHONY: layout-zrwa_bank layout-zrwa_merge-a layout-zrwa_merge-b layout-zrwa_top-a layout-zrwa_top-b
+layout-zrwa_bank:
 	$(MAKE) gds abstract LEVEL=zrwa_bank
-	$(MAKE) gds abstract LEVEL=zrwa_merge REVISION=a
-	$(MAKE) gds abstract LEVEL=zrwa_merge REVISION=b
-	$(MAKE) gds LEVEL=zrwa_top REVISION=a
-	$(MAKE) gds LEVEL=zrwa_top REVISION=b
+layout-zrwa_merge-%:
+	$(MAKE) gds abstract LEVEL=zrwa_merge REVISION=$*
+layout-zrwa_top-%:
+	$(MAKE) gds LEVEL=zrwa_top REVISION=$*
 signoff-runs: signoff-layouts
 	mkdir -p build/signoff
 	status=0; \
@@ -81,5 +87,10 @@ signoff-checks:
 	done; \
 	$(MAKE) check-kept-pins || status=1; \
 	exit $$status
+# A run that a session's end stops can go on in a later checkout of the same
+# commits with the build folder kept: the tracked files first take the dates
+# of their last commits (flow/restore_dates.py), so that make keeps every
+# stage made since and makes again only what a later commit changed.
 signoff:
+	python3 flow/restore_dates.py
 	status=0; $(MAKE) signoff-runs || status=1; $(MAKE) signoff-checks || status=1; exit $$status

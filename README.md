@@ -187,6 +187,12 @@ GDS, writes the partitions' views one corner a session, runs the full
 revision, partitions first) and then the project's own checks of each
 revision (`make checks simchecks REVISION=a|b`) and the kept-pin check. Every
 step runs even when an earlier one fails, and the target fails if any did.
+The three partitions build side by side, then the two tops side by side
+(`FLOW_THREADS` threads each). The target first dates every tracked file by
+its last commit (`flow/restore_dates.py`), so that a run stopped by the end
+of a working session goes on in a later checkout of the same commits with
+the build folder kept: make keeps each stage made since and makes again
+only what a later commit changed.
 The closure, patch and later runs built their layouts stage by stage from
 the build cache and ran these steps one at a time (`runs/closure.rst`,
 `runs/patch.rst`, `runs/route-repair.rst`); no single `make signoff` from a clean checkout has run
