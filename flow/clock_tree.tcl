@@ -91,6 +91,22 @@ proc tree_buffer {name master_name items} {
   return [list [$inst findITerm A] $x $y]
 }
 
+# The buffer beside an SRAM clock pin: a BUFx8, at least 8 um inside the
+# die's edge. The table SRAMs' clock pins sit on the bank's north edge, and
+# a BUFx12 there read the bank's worst static drop, 1.008% of VDD against
+# the 1% limit (the clock-tree run's second bank build). Returns its place.
+set ::sram_clock_cell BUFx8_ASAP7_75t_L
+proc inset_sram_buffer {inst} {
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set die [[ord::get_db_block] getDieArea]
+  set inset [expr {8 * $dbu}]
+  lassign [$inst getLocation] x y
+  set x [expr {min(max($x, [$die xMin] + $inset), [$die xMax] - $inset)}]
+  set y [expr {min(max($y, [$die yMin] + $inset), [$die yMax] - $inset)}]
+  tree_place $inst $x $y
+  return [list $x $y]
+}
+
 # One buffer a group, named prefix_0, prefix_1 and so on
 proc tree_level {prefix master groups} {
   set items {}
@@ -132,6 +148,11 @@ proc build_level_tree {clock_net sram_clocks {with_root 1}} {
   # clock tree stage)
   set gate_leaves [expr {$with_root ? 2 : 4}]
   set gated_twig_span [expr {60 * $dbu}]
+  # Behind a clock gate the leaves may be wider: the in-flight table's entry
+  # gates have flip-flops spread over 35 by 35 um, and at 30 um they took
+  # twice the leaves, most gates took a branch's place, and the bank's latest
+  # sink came at 300.3 ps against 253.4 ps (trials of the clock tree stage).
+  # The patch stage splits the leaves whose wires then make the slew.
   set gated_leaf_span [expr {50 * $dbu}]
 
   set free {}
@@ -207,7 +228,8 @@ proc build_level_tree {clock_net sram_clocks {with_root 1}} {
   set index 0
   foreach {iterm old_net} $sram_clocks {
     set box [$iterm getBBox]
-    lappend leaf_items [tree_buffer sram_$index BUFx12_ASAP7_75t_L [list [list $iterm [$box xCenter] [$box yCenter]]]]
+    set item [tree_buffer sram_$index $::sram_clock_cell [list [list $iterm [$box xCenter] [$box yCenter]]]]
+    lappend leaf_items [list [lindex $item 0] {*}[inset_sram_buffer [[lindex $item 0] getInst]]]
     incr index
   }
   set sram_buffers $index

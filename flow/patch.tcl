@@ -65,6 +65,7 @@ foreach net [$block getNets] {
 source flow/grt_settings.tcl
 global_route -start_incremental
 source flow/clock_leaves.tcl
+source flow/clock_tree.tcl
 
 # Clock leaves. Signoff judges the slew at the flip-flops' and SRAMs' clock
 # pins at TT against 60 ps. This stage loads SS and FF, and SS reads at
@@ -121,7 +122,11 @@ proc repair_clock_slew {limit} {
     set own [get_property [sta::find_pin [iterm_key $driver]] slew_max]
     puts "patch: clock net [$net getName] from [$inst getName] ($name), [format %.1f $worst] ps at its slowest sink,\
       [format %.1f $own] ps at the driver"
-    if {$own > 0.6 * $worst && [regexp {^((?:BUF|ICG)[^_]*)_(.*)$} $name -> size suffix]} {
+    # A larger driver only where the driver's own edge makes most of the
+    # slew: at 0.6 the second and third bank builds upsized in-flight entry
+    # leaves that read 45.9 ps at the driver and 74.5 ps at the far sinks,
+    # which then read 78.3 ps at TT in signoff's extraction
+    if {$own > 0.75 * $worst && [regexp {^((?:BUF|ICG)[^_]*)_(.*)$} $name -> size suffix]} {
       set sizes [expr {[string match ICG* $size] ? $gates : $buffers}]
       set at [lsearch $sizes $size]
       if {$at >= 0 && $at + 1 < [llength $sizes]} {
@@ -138,19 +143,45 @@ proc repair_clock_slew {limit} {
         }
       }
     }
-    # The sinks over 80% of the limit, driven from a buffer at their centre
+    # The sinks over 80% of the limit, driven from a buffer at their centre.
+    # Where that is most of the leaf, its wire sets the slew all over, and
+    # a buffer at their centre would stand where the leaf buffer stands and
+    # hang behind it: the half of the leaf's sinks farther from its buffer
+    # moves instead (the clock-tree run's first bank build so split 10 of
+    # the in-flight table's entry leaves, 14 sinks over 35 by 35 um at up to
+    # 130 ps, and put them 40 to 60 ps after the rest).
+    set slow {}
+    set all {}
+    foreach {iterm pin slew} $sinks {
+      set box [$iterm getBBox]
+      set item [list [list $iterm $pin] [$box xCenter] [$box yCenter]]
+      lappend all $item
+      if {$slew > 0.8 * $limit} {
+        lappend slow $item
+      }
+    }
+    if {[llength $all] >= 4 && [llength $slow] >= 0.75 * [llength $all]} {
+      lassign [[$driver getInst] getLocation] driver_x driver_y
+      set farthest -1.0
+      foreach group [tree_groups $all [expr {([llength $all] + 1) / 2}] inf] {
+        lassign [tree_centre $group] group_x group_y
+        set distance [expr {abs($group_x - $driver_x) + abs($group_y - $driver_y)}]
+        if {$distance > $farthest} {
+          set farthest $distance
+          set slow $group
+        }
+      }
+    }
     set loads {}
     set load_iterms {}
     set sum_x 0.0
     set sum_y 0.0
-    foreach {iterm pin slew} $sinks {
-      if {$slew > 0.8 * $limit} {
-        lappend loads $pin
-        lappend load_iterms $iterm
-        set box [$iterm getBBox]
-        set sum_x [expr {$sum_x + [$box xCenter]}]
-        set sum_y [expr {$sum_y + [$box yCenter]}]
-      }
+    foreach item $slow {
+      lassign $item pair x y
+      lappend load_iterms [lindex $pair 0]
+      lappend loads [lindex $pair 1]
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
     }
     set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
     set x [expr {$sum_x / [llength $loads] / $dbu}]
@@ -172,6 +203,19 @@ proc repair_clock_slew {limit} {
   puts "patch: $sized clock drivers upsized, $split leaves split"
 }
 repair_clock_slew 62.0
+
+# SRAM clock buffers of an earlier clock tree stage: a BUFx8 at least 8 um
+# inside the die's edge (flow/clock_tree.tcl), where the edge's static drop
+# is lower
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_sram_* [$inst getName]]} {
+    continue
+  }
+  if {[[$inst getMaster] getName] ne $::sram_clock_cell} {
+    replace_cell [get_cells [$inst getName]] [lindex [get_lib_cells */$::sram_clock_cell] 0]
+  }
+  inset_sram_buffer $inst
+}
 
 # The top's partition feeds and register trees balanced again on the
 # extracted wires, by delay cells that the resizer inserts (cells made by the
@@ -226,11 +270,100 @@ if {!$is_top} {
 }
 # The top's AXI4-Lite inputs lost up to 25 ps of hold in the new detailed
 # route (revision B's aw_offset[2]: repaired here, -20.2 ps at SS in its
-# signoff run), so the top keeps 20 ps. A partition keeps 10 ps: flat timing
-# read hold inside a bank 0.8 ps worse than the bank's own run (the
-# input-repeater run's revision B, bank 3: u_control.stage_entry[0] into
-# u_inflight.entry_slot[158], -0.6 ps at FF where the bank met +0.2 ps)
-repair_timing -hold -hold_margin [expr {$is_top ? 20 : 10}] -max_buffer_percent 10
+# signoff run), so the top keeps 20 ps. So does a partition: its input
+# paths lost 8 to 13 ps of hold at FF from this stage's repair to the final
+# extraction (the clock-tree run's third bank build: repaired to +2.5 ps
+# here with 10 ps, -5.1 ps at the final stage, the request queue's and the
+# arbiter's inputs and an SRAM's write data), and flat timing read hold
+# inside a bank 0.8 ps worse than the bank's own run besides
+# Hold buffers may not take setup below 10 ps: the clock-tree run's first
+# bank build put a 140 ps delay cell (HB4xp67) on the input req_valid here
+# and its request queue then missed setup by 97.7 ps
+repair_timing -hold -hold_margin 20 -setup_margin 10 -max_buffer_percent 10
+
+# A delay cell of the hold repair on a path that then misses setup takes the
+# largest smaller cell that keeps 10 ps of hold on every path through it (read
+# with the test controls free, as repaired) and misses setup less (read in
+# the functional mode). The setup margin above did not stop the repair: on
+# the clock-tree run's second bank build it still put an HB4xp67 (146 ps at
+# SS) on the input req_valid, where the request queue's registers then
+# missed setup by 111.0 ps and held 51.2 ps of hold at FF.
+proc pin_slack {pin kind} {
+  set value [get_property [get_pins $pin] slack_$kind]
+  return [expr {[string is double -strict $value] ? $value : 1e9}]
+}
+proc functional_setup {pin} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set value [pin_slack $pin max]
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  return $value
+}
+proc shrink_hold_cells {} {
+  set smaller {HB4xp67 HB3xp67 HB2xp67 HB1xp67 BUFx2}
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+  set cells {}
+  foreach path [find_timing_paths -path_delay max -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+    foreach point [get_property $path points] {
+      set inst [get_cells -of_objects [get_property $point pin]]
+      set name [get_full_name $inst]
+      if {[regexp {^hold[0-9]+$} $name] && [regexp {^HB} [get_property $inst ref_name]]} {
+        dict set cells $name 1
+      }
+    }
+  }
+  unset_case_analysis [get_ports {scan_en test_mode}]
+  foreach name [dict keys $cells] {
+    set inst [get_cells $name]
+    set original [get_property $inst ref_name]
+    if {![regexp {^(HB[0-9]xp67|BUFx2)_ASAP7_75t_(L|R|SL)$} $original -> base flavour]} {
+      continue
+    }
+    set best $original
+    set best_setup [functional_setup $name/Y]
+    set start $best_setup
+    foreach candidate [lrange $smaller [expr {[lsearch $smaller $base] + 1}] end] {
+      set cell [lindex [get_lib_cells -quiet */${candidate}_ASAP7_75t_$flavour] 0]
+      if {$cell eq ""} {
+        continue
+      }
+      replace_cell $inst $cell
+      if {[pin_slack $name/Y min] < 10.0} {
+        break
+      }
+      set setup [functional_setup $name/Y]
+      if {$setup > $best_setup} {
+        set best [get_name $cell]
+        set best_setup $setup
+      }
+    }
+    replace_cell $inst [lindex [get_lib_cells */$best] 0]
+    set hold [pin_slack $name/Y min]
+    # Still short of setup with the smallest cell: the cell goes where the
+    # hold of its loads holds 10 ps without it
+    if {$best_setup < 0 && [string match BUFx2_* $best]} {
+      set loads [get_pins -of_objects [get_nets -of_objects [get_pins $name/Y]] -filter "direction == input"]
+      set load_names [lmap pin $loads {get_full_name $pin}]
+      remove_buffers $inst
+      if {[$::block findInst $name] ne "NULL"} {
+        puts "patch: hold cell $name ($original), setup [format %.1f $start] ps: $best, not taken out by the resizer"
+        continue
+      }
+      set worst 1e9
+      foreach load $load_names {
+        set worst [expr {min($worst, [pin_slack $load min])}]
+      }
+      if {$worst >= 10.0} {
+        puts "patch: hold cell $name ($original), setup [format %.1f $start] ps: taken out, hold [format %.1f $worst] ps"
+        continue
+      }
+      insert_buffer -buffer_cell [lindex [get_lib_cells */$best] 0] -load_pins [get_pins $load_names] -buffer_name hold_kept_
+      set best "$best (taken out, hold [format %.1f $worst] ps, and put back)"
+    }
+    puts "patch: hold cell $name ($original), setup [format %.1f $start] ps: $best, setup [format %.1f $best_setup] ps,\
+      hold [format %.1f $hold] ps"
+  }
+}
+shrink_hold_cells
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legal places for new and resized cells alone: every other cell is locked
