@@ -694,7 +694,9 @@ hold_cells
 # routes' estimate for the edited nets, with the extraction read over it for
 # the rest, was tried instead: insert_buffer then stops with EST-0104 and
 # repair_design with RSZ-0074.)
-repair_timing -hold -hold_margin [expr {$is_top ? 10 : 5}] -setup_margin 20 -max_buffer_percent 2
+# A partition keeps 10 ps too: the clock-tree run's bank left an SRAM's write
+# data at -10.0 ps at FF after its patch stage, with 639 ps of setup
+repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 2
 report_state repaired
 
 # Legal places for new and resized cells alone

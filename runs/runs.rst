@@ -455,4 +455,75 @@ clocks. The stage column says where each figure comes from.
      - not read
      - not measured
 
+   * - clock-trees
+     - ``zrwa_top-a`` (trial on the partitions' clock-tree-stage views)
+     - global routing after the clock tree stage with the trunk's ribs and register branches (flow)
+     - -85.5
+     - -5,924 (flow)
+     - +0.6
+     - 0
+     - not run
+     - 20,874
+     - not measured
+   * - clock-trees
+     - ``zrwa_merge-a``
+     - partition trees level by level, third build (the fifth bank build's patch stage), full signoff run (SIGNOFF PASS)
+     - +5.8
+     - 0
+     - +19.0
+     - 0
+     - 0
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_merge-b``
+     - the same, full signoff run (SIGNOFF PASS)
+     - +1.1
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_bank``
+     - first build, final stage (flow)
+     - -97.7
+     - -756.8 (flow)
+     - -5.7
+     - 0
+     - not read
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_bank``
+     - second build (leaves split in halves beside their leaf), full signoff run (SIGNOFF FAIL: slack, clocks, ir)
+     - -109.7
+     - not read
+     - -5.1
+     - 0
+     - 0
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_bank``
+     - third build (hold cells that cost setup made smaller), final stage (flow)
+     - +3.7
+     - 0 (flow)
+     - -5.1
+     - 0
+     - not read
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_bank``
+     - fifth build (leaves split rather than upsized, SRAM clock buffers inset, 20 ps hold margin), final stage (flow)
+     - +3.3
+     - 0 (flow)
+     - -10.0 (one SRAM pin; next +0.2)
+     - 0
+     - not read
+     - not read
+     - not measured
+
 Each run has a record of its own, named as the run.

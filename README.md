@@ -33,6 +33,19 @@ behind it. Flat setup went from -30.4 to -3.6 ps on A and from -81.3 to
 The RTL is frozen (commit 128d48d, six changes since, each with its reason
 in the specification's RTL freeze).
 
+The clock-tree run (`runs/clock-trees.rst`) builds the clock trees to the
+specification's budget: a partition's tree level by level with every sink
+four cells from the pin and its leaves balanced by delay cells, and at the
+top a trunk stage every 80 um with the top's flip-flops on branches that
+hang from rib buffers beside the trunk (commit d936109). Both merges were
+built again with it and pass their full signoff runs; the bank, built again
+with it, does not sign off yet (its builds and their misses are in the
+record), and the tops were not built again. The layouts of record, and
+every figure in the table below, are still those of the patch run's
+partitions and the input-repeater run's tops, which a build from this
+checkout no longer makes: the build cache's partitions are the clock-tree
+run's.
+
 ## Targets and results
 
 Figures from the full `signoff run` of each level in the patch run unless the
@@ -50,7 +63,8 @@ with the router's repair step and the port-register changes (commits
 run's second pass through further passes of the stage (commit 6c02ffd and
 the versions before it that the record names; A's layout from its fifth
 pass, B's from its fourth). `runs/signoff.csv` holds the figures
-of the last full run of each level. The patch run's partition layouts were
+of the full run of each layout of record (the clock-tree run's runs are in
+its record). The patch run's partition layouts were
 built with the flow of commit 8ee0573 (the bank's patch stage with the setup
 margin of commit f823edd, 5 ps; the record names each).
 
@@ -109,16 +123,24 @@ input-repeater record gives the paths:
   the bank's own tree adds 251 to 322 ps in flat timing. Trials at the
   clock tree stage (input-repeater record) brought the trunk's end 30 ps
   earlier with a stage every 80 um, and the bank's tree 14.5 ps earlier on
-  average with its clock gates sized for their load; both trees want a
-  new build, the bank's first and then the top's from its clock tree
-  stage, which is about 8.5 hours of flow and signoff together and was not
-  started in this run.
+  average with its clock gates sized for their load. The clock-tree run
+  rebuilt both trees (its record): the bank's tree at the clock tree stage
+  now reads 225.0 to 253.4 ps at SS (258.8 to 322.9 ps before), and a trial
+  of the top's clock tree stage put the banks' pins at 270.8 to 286.7 ps
+  and the top's flip-flops at 464.3 to 531.6 ps; the merges so built sign
+  off, the bank not yet, and the tops were not built on them, so the flat
+  figures above stand.
 - Revision B's port skew passes with 3.9 ps to spare (49.4 ps against
   53.3 ps), the least margin of any signoff figure.
 - No `make signoff` has run from a clean checkout end to end: at this
-  machine's speed it takes about 9 to 10 hours (bank about 3.5 hours,
-  each top about 5 hours after it, signoff about 1 hour), longer than one
-  working session here. `signoff run --release` was not run (it admits no
+  machine's speed it took about 9 to 10 hours with the levels built one
+  after another (bank about 3.5 hours, each top about 5 hours after it,
+  signoff about 1 hour), longer than one working session here. It now
+  builds the partitions side by side and then the tops side by side, and a
+  run that a session's end stops goes on in the next checkout of the same
+  commits (`flow/restore_dates.py`); the bank's global routing took 13
+  minutes in the clock-tree run against 54 before. Neither has been tried
+  as a whole. `signoff run --release` was not run (it admits no
   open item, and the two above are open), and no release has been made.
 
 The four-state reset simulation passes on the RTL. Mutant survivors that
