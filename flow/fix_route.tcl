@@ -18,5 +18,10 @@ foreach net [[ord::get_db_block] getNets] {
   }
 }
 puts "fix_route: the guides of $cleared held nets cleared"
-detailed_route -output_drc $::env(OUT)/fix_drc.rpt -output_maze $::env(OUT)/maze.log -verbose 1
+# END_ITER: the round's last iteration (0: the router's own end)
+set bound {}
+if {$::env(END_ITER) > 0} {
+  set bound [list -droute_end_iter $::env(END_ITER)]
+}
+detailed_route -output_drc $::env(OUT)/fix_drc.rpt -output_maze $::env(OUT)/maze.log -verbose 1 {*}$bound
 write_db $::env(OUT)/routed.odb
