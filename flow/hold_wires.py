@@ -114,6 +114,17 @@ def shape_boxes(wire):
     return [(shape[0].getName(), *box) for shape, box in shapes_of(wire)]
 
 
+def run_direction(layer, x1, y1, x2, y2):
+    """'h' or 'v': a box's longer side, or the layer's own direction for a
+    piece no longer than the wire is wide either way (the clock-tree run's
+    bank had a 15 by 18 nm M2 piece at the end of one encoding's horizontal
+    run, where the other encoding drew the run 15 nm longer)."""
+    width = layer.getWidth()
+    if max(x2 - x1, y2 - y1) <= width:
+        return "h" if layer.getDirection() == "HORIZONTAL" else "v"
+    return "h" if x2 - x1 >= y2 - y1 else "v"
+
+
 def geometry(wire):
     """A wire's metal as merged runs: the segments on one track of a layer
     joined where they overlap or touch, and the vias as they stand. Two
@@ -121,9 +132,13 @@ def geometry(wire):
     split the segments."""
     runs = {}
     vias = []
-    for name, x1, y1, x2, y2 in shape_boxes(wire):
-        if name.startswith("M"):
-            key = (name, "h", y1, y2) if x2 - x1 >= y2 - y1 else (name, "v", x1, x2)
+    for shape, box in shapes_of(wire):
+        name, (x1, y1, x2, y2) = shape[0].getName(), box
+        if isinstance(shape[0], odb.dbTechLayer):
+            if run_direction(shape[0], x1, y1, x2, y2) == "h":
+                key = (name, "h", y1, y2)
+            else:
+                key = (name, "v", x1, x2)
             runs.setdefault(key, []).append((x1, x2) if key[1] == "h" else (y1, y2))
         else:
             vias.append((name, x1, y1, x2, y2))
