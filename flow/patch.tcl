@@ -279,6 +279,21 @@ if {!$is_top} {
 # Hold buffers may not take setup below 10 ps: the clock-tree run's first
 # bank build put a 140 ps delay cell (HB4xp67) on the input req_valid here
 # and its request queue then missed setup by 97.7 ps
+# The SRAMs' clock pins keep 40 ps more in this repair (48 ps of hold
+# uncertainty for the 8 ps of the SDC, taken off again below). A net that
+# this stage's repairs make or change has no extracted parasitics until the
+# new detailed route, and the SRAM clock buffers are changed and moved here:
+# in the clock-tree run's fifth bank build, table SRAM 3's write data
+# wd_in[72] read -21.8 ps at FF on this stage's routed result (its launching
+# flip-flop cloned by the setup repair, the SRAM's buffer made a BUFx8 and
+# moved inside the die's edge), after this repair had passed it within its
+# margin, and the timing ECO's flavour swaps left -10.0 ps. The SRAM inputs
+# have hundreds of ps of setup, which the repair's setup margin guards.
+set sram_clock_pins [get_pins -quiet -of_objects [get_cells -quiet -filter "ref_name =~ fake*"] \
+  -filter "name == clk || name == wclk || name == rclk"]
+if {[llength $sram_clock_pins] > 0} {
+  set_clock_uncertainty -hold 48 $sram_clock_pins
+}
 repair_timing -hold -hold_margin 20 -setup_margin 10 -max_buffer_percent 10
 
 # A delay cell of the hold repair on a path that then misses setup takes the
@@ -364,6 +379,9 @@ proc shrink_hold_cells {} {
   }
 }
 shrink_hold_cells
+if {[llength $sram_clock_pins] > 0} {
+  unset_clock_uncertainty -hold $sram_clock_pins
+}
 set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # Legal places for new and resized cells alone: every other cell is locked

@@ -202,12 +202,61 @@ Fifth build, from the patch stage
 Physical ECO pass on the fifth build
     The physical ECO stage (``fix``, as at the top; its hold margin now
     10 ps at every level), then the final stage from it
-    (``FINAL_FROM=fix``). The stage gave the SRAM's write data its hold
-    cells and one SRAM input (``we_in`` of table SRAM 0, 162.4 ps of slew,
-    180.6 ps of slack) a repeater, 10 cells and 19 nets in all; its held
-    routing's first round left 13 shorts on M2 and M3 and its second round
-    was running when this record was written. The pass, its final stage and
-    the bank's signoff run were not finished in the session.
+    (``FINAL_FROM=fix``), at 6 threads. The stage gave the SRAM's write
+    data four hold cells beside table SRAM 3, an SRAM input (``we_in`` of
+    table SRAM 0, 162.4 ps of slew, 180.6 ps of slack) a repeater and a net
+    two slew buffers, 10 cells and 19 nets in all, and the global router's
+    incremental round took the wires of 47 more nets (clock nets among
+    them). Its held routing: a first run of the first round, with the
+    router's own end, stood at 10 to 13 shorts on M2 and M3 from about its
+    16th iteration to its 48th, when the session ended; run again with the
+    first two rounds stopped at 16 iterations (commit 11730a3), round 1
+    left 22 violations on 66 nets, round 2 5 on 85, and round 3 (88 nets,
+    to the router's end) none after 58 iterations. The release then
+    stopped on a scan enable net whose two encodings differed only by a
+    15 by 18 nm M2 piece at a run's end (fixed in ``flow/hold_wires.py``,
+    commit 6d3c3d0; the release and the stage's whole-database check were
+    then run again by the recipe's own commands, 63 violations repaired in
+    3 steps). The final stage from it read setup -108.81 ps at SS (TNS
+    -1,095.17 ps) and hold -8.28 ps at FF: the released nets had been
+    routed round the held wires. The output net of ``_30122_`` (NAND2x1)
+    grew from 6.1 to 20.6 fF, that of ``_29782_`` (OR2x2) to 36.3 fF with
+    243.6 ps of slew at SS, on the path into
+    ``u_control.stage_entry[11]``; the in-flight table's gated clock net
+    ``clknet_patch_4073`` put 38.3 ps of wire and 115.9 ps of slew at FF
+    on one sink (hold -8.3 ps into ``u_inflight.entry_wtag[41]``). The
+    pass was set aside (its folder kept outside the build cache), and the
+    bank's final stage was built again from the timing ECO, as the make
+    target does by default: setup +3.34 ps, hold -9.99 ps, as before.
+Cause of the SRAM hold miss
+    On the patch stage's own routed result (its database with the timing
+    ECO's extraction) ``wd_in[72]`` of table SRAM 3 reads -21.8 ps at FF;
+    the timing ECO's flavour swaps (launching flip-flop and the OAI21 in
+    front of the pin to RVT) bring it to -10.0 ps. On the routed database
+    that the patch stage started from it read +34.2 ps, the flip-flop's
+    output then loaded with 21.7 fF. The stage's setup repair cloned that
+    flip-flop (2.3 fF left on the SRAM's side) and the stage moved the
+    SRAM's clock buffer inside the die's edge as a BUFx8; a net that the
+    stage makes or changes has no extracted parasitics until the new
+    detailed route, so the stage's hold repair, with 20 ps of margin, read
+    the path on ideal wires and passed it. The SRAM's clock comes through
+    ``clkbuf_branch_6``, which stands at the north edge (83.6, 146.6), 80 ps
+    after the root at FF on its wire.
+    Change (``flow/patch.tcl``): in the stage's hold repair the SRAM clock
+    pins carry 48 ps of hold uncertainty in place of the SDC's 8 ps, so
+    that SRAM inputs keep 40 ps more; their setup slack is hundreds of ps
+    and the repair's setup margin of 10 ps guards it.
+Trial of the change
+    The fifth build's routed database through the patch stage with the
+    change, the timing ECO and the final stage, in a separate checkout
+    and build folder at 3 threads: the hold repair inserted 578 delay
+    cells (199 in the fifth build; +0.6% of cell area), and the final
+    stage read setup +4.16 ps at SS and hold +1.15 ps at FF, no SRAM pin
+    among the ten worst; the worst are the same three ``req_lanes[6]``
+    inputs into the request queue (+1.15, +1.50, +1.68 ps), which the
+    fifth build's signoff run read 1.2 ps worse than its flow did. That
+    build was not taken further here: its views would differ from those
+    that the tops below were built on.
 
 The merges
     Built with the bank's first build, then from the patch stage with the
@@ -259,10 +308,24 @@ signoff/zrwa_bank.toml -j 2 --record``, its figures since taken out of
     clocks slew/func/TT  77.63 ps (at most 60), u_inflight.entry_in_place[0]/CLK; 12 of 2905 pins over
     ir drop/VDD          1.008 % (at most 1), 7.06 mV at clkbuf_sram_2 (83.43, 146.61)
 
-Each of the four has a change in the fifth build (above); the fifth build's
-final stage reads setup +3.34 ps and one hold miss, and its clock slew and
-drop were not read by signoff. Its first run was started on the fifth
-build's final stage and stopped for the physical ECO pass.
+Each of the four has a change in the fifth build (above). The fifth
+build's final stage (from the timing ECO) had its full run next
+(``signoff run signoff/zrwa_bank.toml -j 4 --record``, 1,587 s with drc
+last, whose figures are again not in ``runs/signoff.csv``)::
+
+    SIGNOFF FAIL zrwa_bank (not signed off): 27 passed; failed: slack
+    slack hold/func/FF   -0.009992 ns, g_insert[0].u_insert.fields[72]$_DFF_P_/QN to g_table[3].u_table.u_ram/wd_in[72]; 4 of 6824 endpoints miss, by 0.01192 ns in all
+    slack hold/shift/FF  the same four endpoints
+    slack setup/func/SS  +0.007821 ns (output_setup +0.004763 ns, wlk_rdata[117])
+    clocks slew/func/TT  45.706 ps (at most 60), u_inflight.entry_slot[214]$_DFF_P_/CLK; 0 of 2905 pins over
+    clocks port_skew/func/SS/core_clk  0.024096 ns (at most 0.053333), 0 of 629 port registers over
+    ir drop/VDD          0.50629 % (at most 1), 3.54 mV at clkbuf_branch_6 (83.592, 146.61); VSS 0.63186 %
+    power                31.36 mW on the workload
+
+The other three hold misses are input paths, ``req_lanes[6]`` into the
+request queue's ``entry[100]``, ``entry[24]`` and ``entry[176]`` (-1.0,
+-0.6 and -0.4 ps at FF), which the flow's final stage read at +0.17 ps
+and more; clock slew, drop, routing, DRC, LVS and the rest pass.
 
 Open
 ----
