@@ -4,12 +4,16 @@ Clock-tree run
 This run rebuilds the clock trees to the specification's clock budget
 (Clock insertion): each partition's whole tree, and at the top the trunk
 and the register branches. The partitions were built again from their
-clock tree stage; both merges pass their full signoff runs, the bank does
-not yet, and the tops were not built on them (Open, below). The flow is
-commit d936109 (trees), 82acb18 (patch stage) and the commit of this record
-(the physical ECO's hold margin); 3bd4ff7 changed ``make signoff``. Thread
-counts: the bank at 8, each merge at 3; signoff runs at 2 and 3; trials
-at 2 or 4.
+clock tree stage; both merges pass their full signoff runs, the bank
+misses hold by 10.0 ps at FF at one SRAM pin (and 1.0 ps on three
+inputs), and top A was built from its floorplan on these partitions'
+views and misses setup on one reset path and the flat clock budget at SS
+(Top A, below). The flow is commit d936109 (trees), 82acb18 (patch
+stage), 779baac (the physical ECO's hold margin), 11730a3 and 6d3c3d0
+(the physical ECO's routing rounds and wire release) and 8d3da36 (the
+patch stage's SRAM hold margin, tried on the bank only); 3bd4ff7 changed
+``make signoff``. Thread counts: the bank at 8 (its physical ECO pass at
+6), each merge at 3, top A at 8; signoff runs at 2 to 8; trials at 2 to 4.
 
 What the input-repeater run left
 --------------------------------
@@ -327,17 +331,194 @@ request queue's ``entry[100]``, ``entry[24]`` and ``entry[176]`` (-1.0,
 -0.6 and -0.4 ps at FF), which the flow's final stage read at +0.17 ps
 and more; clock slew, drop, routing, DRC, LVS and the rest pass.
 
+Top A
+-----
+
+Built from its floorplan (``make ... LEVEL=zrwa_top REVISION=a
+FLOW_THREADS=8`` with every partition stage held) on the fifth bank
+build's views (final stage from the timing ECO) and the merges' third
+builds; the partitions' views were not written again after it. Stage
+ends: floorplan 12:57, placement 13:00, clock tree 13:05, global routing
+13:13, detailed routing 13:58, patch 14:48, timing ECO 14:51, physical
+ECO 15:48, second pass 16:22, final stage 16:24; a third pass 17:17. The
+bank's figures in the views: rising clock tree paths 167.8 to 235.0 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup (ps)
+     - hold (ps)
+     - what the stage read or did
+   * - clock tree
+     - +10.8
+     - +10.0
+     - 7 trunk stages (x 540.7 to 64.1 um), 12 register branches, 49
+       clock gates over 132 leaves; the banks' pins 271.4 to 283.1 ps and
+       the merge's 329.3 ps against targets 283.1 and 333.3 ps, register
+       branches 472.7 to 487.8 ps against 484.6 ps (estimated wires)
+   * - global routing
+     - -103.6 (TNS -4,881); -22.0 after the last clock-leaf step
+     - +1.1; +3.5
+     - no overflow, every repair round on (1,282 hold cells)
+   * - detailed routing
+     - not read
+     - not read
+     - 6,964 violations in the first iteration, none after the fifth
+   * - patch
+     - -39.4 before
+     - -12.7 before
+     - the feeds read 327.0 to 338.1 ps against 337.3 ps on the routed
+       wires; 98 hold cells, one leaf split, 230 cells new or changed,
+       the whole top routed again
+   * - timing ECO
+     - -7.1
+     - -48.0
+     - 177 flavour swaps, 207 of them in the feeds first (below)
+   * - physical ECO
+     - -36.5 before, -22.1 after its repairs
+     - -37.9 before, +8.9 after
+     - two constant outputs tied at their pins, two port registers moved,
+       16 partition inputs given 44 repeaters, 145 cells new or changed;
+       routing rounds 3 and 0 violations, 26 repaired by the check
+   * - second pass
+     - -50.8 before, +3.6 after
+     - +1.9
+     - 21 cells; routing 1 and 0 violations
+   * - final stage
+     - -59.4 (one endpoint, ``u_bank_0/core_rst_n``); the next +5.2
+     - +1.7
+     - extracted, SS and FF
+   * - third pass, final stage
+     - -26.3 (the same endpoint); the next +5.2
+     - +1.7
+     - 10 cells; routing 1 and 0 violations
+
+Full signoff run of the second pass's layout (``signoff run
+signoff/zrwa_top.toml -D revision=a -j 8 --record``, 2,897 s, drc last)::
+
+    SIGNOFF FAIL zrwa_top-a (not signed off): 27 passed; failed: slack, levels
+    slack setup/func/SS  -0.059431 ns, core_reset_n$_DFF_P_/QN to u_bank_0/core_rst_n; 1 of 9289 endpoints miss
+    slack hold/func/SS   +0.004794 ns, cpy_ready to u_registers.cpy_ready_seen$_DFF_P_/D
+    slack hold/func/FF   +0.010131 ns, u_bank_3/wlk_rdata[163] to u_spine.walk_east[163]$_DFF_P_/D
+    clocks slew/func/TT  47.348 ps (at most 60); port_skew core_clk 23.8 ps at TT, 44.0 ps at FF (at most 53.3)
+    ir drop/VDD          1.7206 % (at most 2), VSS 1.5807 %
+    levels               zrwa_bank: its report says FAIL (the bank's hold, above); zrwa_merge: PASS
+    drc                  258 rules, clean; power 137.46 mW
+
+The reset path: ``core_reset_n`` (the reset synchronizer's last stage, at
+the spine's east end) is clocked on register branch 1 at 591.7 ps and
+reaches bank 0's ``core_rst_n``, at the far west end, through nine
+buffers at 1,292.2 ps, against a required 1,232.8 ps (the bank's view
+asks 144.4 ps of setup at that pin, its clock pin at 374.8 ps).
+
+Flat checks on it (``make checks REVISION=a`` with the flat views from
+that run, ``CHECKS_OUT=build/checks-ct-a``):
+
+- Flat timing: setup -96.6 ps at SS in the functional mode (TNS
+  -3,191.8 ps), ``core_reset_n`` into bank 0's ``wlk_rdata`` registers;
+  hold -1.1 ps at SS (bank 2's ``wlk_rdata[185]`` into
+  ``u_spine.walk_east[185]``) and -10.0 ps at FF (the bank's SRAM write
+  data, in each of the four banks); setup at FF and both shift corners
+  pass.
+- Clock: at FF core_clk insertion 412.5 ps and skew 82.1 ps pass; at SS
+  insertion 710.2 ps (limit 600 ps) and skew 168.8 ps (limit 100 ps), and
+  axi_clk 677.6 ps, fail.
+- Shares, starting utilization and channels: pass (SLVT 3.6% of the
+  bank's cells, 3.4% of the merge's).
+
+Flat clock arrivals of core_clk (sinks, earliest, latest and mean, ps;
+the input-repeater run's are in its record):
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - sinks
+     - SS
+     - FF
+   * - top
+     - 4,224
+     - 557.8 to 701.1, mean 605.3
+     - 330.4 to 398.8, mean 378.0
+   * - bank 0
+     - 2,912
+     - 541.5 to 602.3, mean 570.3
+     - 360.0 to 407.1, mean 384.3
+   * - bank 1
+     - 2,912
+     - 569.1 to 630.0, mean 598.0
+     - 358.0 to 405.1, mean 382.3
+   * - bank 2
+     - 2,912
+     - 620.5 to 681.4, mean 649.4
+     - 365.4 to 412.5, mean 389.7
+   * - bank 3
+     - 2,912
+     - 649.3 to 710.2, mean 678.1
+     - 354.3 to 401.2, mean 378.5
+   * - merge
+     - 1,165
+     - 654.4 to 694.1, mean 667.3
+     - 363.8 to 388.7, mean 372.5
+
+Read on these figures: the banks' pins in the top's signoff timing at SS
+are 351.1 (bank 0), 378.7, 430.2 and 450.4 ps (bank 3), the merge's
+505.7 ps. At the clock tree stage they stood at 271.4 to 283.1 ps on
+estimated wires, and the patch stage balanced them to 327.0 to 338.1 ps
+on the routed wires; after the patch stage's second detailed route the
+timing ECO's feed trim (``trim_feeds``) read them at 354.5 to 450.4 ps
+and aimed every feed at the latest one (targets 490.5 ps for the banks,
+692.0 ps for the register branches, set by ``feed_targets`` as the
+largest arrival less its offset), swapping 207 feed cells towards RVT.
+Bank 3's feed, nearest the clock pin, is a chain of one HB4xp67 and nine
+BUFx4 or BUFx2 in RVT (421 ps from the first trunk stage's output to
+the pin at SS); a chain of delay
+cells grows more than wire from FF to SS, so the banks stand within
+11.4 ps of each other at FF and 107.8 ps apart at SS (their sinks'
+means). The trunk's end (bank 0's pin) stands 79.7 ps later routed than
+at the clock tree stage (271.4 ps).
+
+Pictures of the placed top and of the second pass's final layout, drawn
+by ``flow/picture.py``: ``runs/pictures/zrwa_top-a-place-clock-trees.png``
+and ``runs/pictures/zrwa_top-a-final-clock-trees.png``.
+
+The physical ECO's third pass
+    ``fix3`` from the second pass and the final stage from it
+    (``FINAL_FROM=fix3``): 10 cells new or changed, the reset path to
+    bank 0 at -26.3 ps on the final stage, all else as before. Its full
+    signoff run was started at the end of this record's session.
+
+Top B
+    Built from its floorplan at 4 threads on the same views to global
+    routing: clock tree stage +10.6 / +10.0 ps, the banks' pins 274.0 to
+    288.8 ps and the merge's 341.4 ps; global routing without overflow,
+    -32.1 ps setup and -23.7 ps hold after its last clock-leaf step. It
+    was stopped in detailed routing, since the bank is to be built again.
+
 Open
 ----
 
-- The bank does not sign off yet (above). The layouts of record remain the
-  patch run's partitions and the input-repeater run's tops, whose figures
-  the README's table gives; the build cache holds the clock-tree run's
-  partitions, and a build from the checkout makes those.
-- The tops were not built on the new partitions. The next step is the
-  bank's physical ECO pass and signoff run, then both tops from their
-  floorplan (about 3.7 hours to the physical ECO's second pass at 7 threads
-  each, side by side) and their signoff runs and flat checks.
+- The bank does not sign off (hold -10.0 ps at FF at one SRAM pin, -1.0
+  to -0.4 ps on three inputs). The patch stage's SRAM margin (commit
+  8d3da36) takes the SRAM pin out on a trial; the three inputs read
+  +1.15 ps there in the flow, against which signoff read 1.2 ps less on
+  the fifth build. The bank is to be built again from its routed
+  database with it, and its views written again, before the tops.
+- The tops on those views: the feed trim of the timing ECO must not aim
+  at the latest feed (it slowed every other one towards RVT), the feeds'
+  delay cells grow from FF to SS more than the trunk's wires (a balance
+  at FF and SS both, or feeds of buffers and wire rather than delay
+  chains), and the trunk's end came 79.7 ps later routed than estimated;
+  the reset synchronizer's last stage, at the spine's east end, reaches
+  bank 0 too late (a clock of its own ahead of the register branches, or
+  a place nearer the middle of the spine). Top A's third pass has its
+  signoff run outstanding, and top B stopped in detailed routing.
+- The layouts of record remain the patch run's partitions and the
+  input-repeater run's tops, whose figures the README's table gives; the
+  build cache holds the clock-tree run's partitions and top A, and a build
+  from the checkout makes neither set exactly (the patch stage's SRAM
+  margin changes both the bank and the merges).
 - Read on the bank's builds and not yet answered in the tree: its port
   registers spread about 45 ps at FF around their mean (-23 to +19 ps by
   leaf), proportionally more than at SS, since branches whose wires take

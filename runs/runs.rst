@@ -525,5 +525,75 @@ clocks. The stage column says where each figure comes from.
      - not read
      - not read
      - not measured
+   * - clock-trees
+     - ``zrwa_bank``
+     - fifth build, full signoff run (SIGNOFF FAIL on hold alone)
+     - +4.8
+     - 0
+     - -10.0 at FF (SRAM write data; three inputs -1.0 to -0.4)
+     - 0
+     - clean
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_bank``
+     - physical ECO pass on the fifth build, final stage (flow; set aside)
+     - -108.8
+     - -1,095.2
+     - -8.3
+     - 0
+     - 0 (router)
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_bank``
+     - trial: patch stage with the SRAM hold margin, final stage (flow)
+     - +4.2
+     - 0
+     - +1.2 (inputs)
+     - 0
+     - 0 (router)
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_top-a``
+     - from floorplan on the fifth bank build's views: global routing (flow)
+     - -103.6
+     - -4,881
+     - +1.1
+     - 0
+     - not run
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_top-a``
+     - second pass of the physical ECO, full signoff run (SIGNOFF FAIL: setup, levels)
+     - -59.4 (``u_bank_0/core_rst_n``)
+     - -59.4
+     - +4.8
+     - 0
+     - clean
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_top-a``
+     - third pass of the physical ECO, final stage (flow)
+     - -26.3 (the same pin)
+     - -26.3
+     - +1.7
+     - 0
+     - 0 (router)
+     - not read
+     - not measured
+   * - clock-trees
+     - ``zrwa_top-b``
+     - from floorplan, global routing (flow; stopped in detailed routing)
+     - -32.1
+     - not read
+     - -23.7
+     - 0
+     - not run
+     - not read
+     - not measured
 
 Each run has a record of its own, named as the run.

@@ -38,13 +38,22 @@ specification's budget: a partition's tree level by level with every sink
 four cells from the pin and its leaves balanced by delay cells, and at the
 top a trunk stage every 80 um with the top's flip-flops on branches that
 hang from rib buffers beside the trunk (commit d936109). Both merges were
-built again with it and pass their full signoff runs; the bank, built again
-with it, does not sign off yet (its builds and their misses are in the
-record), and the tops were not built again. The layouts of record, and
-every figure in the table below, are still those of the patch run's
+built again with it and pass their full signoff runs. The bank, built
+again with it, fails its full signoff run on hold alone: -10.0 ps at FF at
+one SRAM write-data pin, which the patch stage's hold repair had read on
+ideal wires (commit 8d3da36 gives SRAM inputs 40 ps more there; a trial
+took the pin out), and -1.0 to -0.4 ps on three inputs. Top A, built from
+its floorplan on those partitions' views, fails its full run on one setup
+path (-59.4 ps, the reset synchronizer's output into bank 0 across the
+die) and on the bank's verdict; everything else passes. Its flat clock
+check passes at FF (412.5 ps, skew 82.1 ps) and fails at SS (710.2 ps,
+skew 168.8 ps): the timing ECO's feed trim aimed every partition feed at
+the latest one, and the feeds' delay chains grow more than wire from FF
+to SS. Top B was built to global routing only. The layouts of record,
+and every figure in the table below, are still those of the patch run's
 partitions and the input-repeater run's tops, which a build from this
-checkout no longer makes: the build cache's partitions are the clock-tree
-run's.
+checkout no longer makes: the build cache holds the clock-tree run's
+partitions and top A.
 
 ## Targets and results
 
@@ -128,8 +137,14 @@ input-repeater record gives the paths:
   now reads 225.0 to 253.4 ps at SS (258.8 to 322.9 ps before), and a trial
   of the top's clock tree stage put the banks' pins at 270.8 to 286.7 ps
   and the top's flip-flops at 464.3 to 531.6 ps; the merges so built sign
-  off, the bank not yet, and the tops were not built on them, so the flat
-  figures above stand.
+  off, the bank not yet. Top A built on them reads 710.2 ps and a skew of
+  168.8 ps at SS, and passes at FF (412.5 ps, 82.1 ps): its partitions'
+  pins stand at 351.1 to 450.4 ps at SS after the timing ECO's feed trim
+  aimed every feed at the latest one, and the trunk's end came 79.7 ps
+  later routed than at its clock tree stage (the clock-tree record). Its
+  flat timing misses setup by 96.6 ps at SS on the reset synchronizer's
+  output into bank 0, and hold by 10.0 ps at FF on the banks' SRAM write
+  data. The figures above stand for the layouts of record.
 - Revision B's port skew passes with 3.9 ps to spare (49.4 ps against
   53.3 ps), the least margin of any signoff figure.
 - No `make signoff` has run from a clean checkout end to end: at this
