@@ -385,16 +385,28 @@ proc feed_chain {net} {
 # Feeds trimmed on the routed wires by flavour swaps of their chains' cells,
 # which keep every wire (flow/eco.tcl): a feed early on its target takes one
 # slower cell (SLVT to LVT to RVT) a round, one late on it one faster cell,
-# until each is within the tolerance or has no cell left to swap
+# until each is within the tolerance or has no cell left to swap. The
+# targets are those of the first reading and stay: read again each round,
+# the latest feed set them, a swap that overshot its target raised every
+# target, and the clock-tree run's top A chased them from 347.4 to 490.5 ps
+# at the banks' pins in 30 rounds (207 swaps; its banks then stood at 354.5
+# to 450.4 ps at SS, where they had read 327.3 to 341.4 ps before the
+# trim). A swap that leaves its feed further from the target than before
+# is taken back, and that feed is left as it stands.
 proc trim_feeds {feeds tolerance} {
   set order {SL L R}
   set swaps 0
+  set fixed [feed_targets $feeds]
+  set settled [dict create]
   for {set round 0} {$round < 30} {incr round} {
-    set targets [feed_targets $feeds]
-    set moved 0
+    set now [feed_targets $feeds]
+    set moved {}
     foreach {name net place stage} $feeds {
-      lassign [dict get $targets $name] value target
-      set deficit [expr {$target - $value}]
+      if {[dict exists $settled $name]} {
+        continue
+      }
+      set target [lindex [dict get $fixed $name] 1]
+      set deficit [expr {$target - [lindex [dict get $now $name] 0]}]
       if {abs($deficit) <= $tolerance} {
         continue
       }
@@ -409,19 +421,33 @@ proc trim_feeds {feeds tolerance} {
         }
         set cell [lindex [get_lib_cells -quiet */${base}_ASAP7_75t_[lindex $order $index]] 0]
         if {$cell ne ""} {
+          set old [lindex [get_lib_cells */[[$inst getMaster] getName]] 0]
           replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $cell
-          incr moved
+          lappend moved [list $name $inst $old $deficit]
           break
         }
       }
     }
-    incr swaps $moved
-    if {$moved == 0} {
+    if {[llength $moved] == 0} {
       break
+    }
+    set after [feed_targets $feeds]
+    foreach move $moved {
+      lassign $move name inst old deficit
+      set left [expr {[lindex [dict get $fixed $name] 1] - [lindex [dict get $after $name] 0]}]
+      if {abs($left) >= abs($deficit)} {
+        replace_cell [get_cells [string map {[ \\[ ] \\]} [$inst getName]]] $old
+        dict set settled $name 1
+      } else {
+        incr swaps
+      }
     }
   }
   puts "clock top: $swaps flavour swaps in the feeds"
-  report_feeds [feed_targets $feeds]
+  dict for {name pair} [feed_targets $feeds] {
+    lassign $pair value
+    puts [format "clock top: %-10s %7.1f ps, target %7.1f ps" $name $value [lindex [dict get $fixed $name] 1]]
+  }
 }
 
 # Feeds of a database from an earlier stage, by their buffers' names

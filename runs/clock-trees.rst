@@ -483,6 +483,20 @@ Pictures of the placed top and of the second pass's final layout, drawn
 by ``flow/picture.py``: ``runs/pictures/zrwa_top-a-place-clock-trees.png``
 and ``runs/pictures/zrwa_top-a-final-clock-trees.png``.
 
+Trial of a fixed feed trim
+    The timing ECO stage run again on top A's patch database in a separate
+    checkout and build folder (4 threads), printing the feeds before the
+    trim: the banks' pins read 327.3 to 341.4 ps and the register
+    branches 527.3 to 548.8 ps, within 14 and 22 ps of their targets
+    (347.4 and 548.8 ps). With the stage's trim as it was, the targets
+    climbed to 490.5 and 692.0 ps, as in the build. With the trim's
+    targets fixed at the first reading and any swap that leaves its feed
+    further from the target taken back (``flow/clock_top.tcl``, commit of
+    this record): 39 swaps, the banks' pins at 344.2 to 352.4 ps, the
+    merge's at 397.9 ps (target 397.6 ps), the register branches at 545.1
+    to 552.6 ps, and the stage's end at setup +3.45 ps and hold +7.32 ps
+    (the build's timing ECO: -7.07 ps and -48.01 ps). Not carried further.
+
 The physical ECO's third pass
     ``fix3`` from the second pass and the final stage from it
     (``FINAL_FROM=fix3``): 10 cells new or changed, the reset path to
@@ -505,8 +519,9 @@ Open
   +1.15 ps there in the flow, against which signoff read 1.2 ps less on
   the fifth build. The bank is to be built again from its routed
   database with it, and its views written again, before the tops.
-- The tops on those views: the feed trim of the timing ECO must not aim
-  at the latest feed (it slowed every other one towards RVT), the feeds'
+- The tops on those views, with the fixed feed trim (a trial above kept
+  the banks' pins within 8.2 ps where the old trim had spread them over
+  95.9 ps); the feeds'
   delay cells grow from FF to SS more than the trunk's wires (a balance
   at FF and SS both, or feeds of buffers and wire rather than delay
   chains), and the trunk's end came 79.7 ps later routed than estimated;
