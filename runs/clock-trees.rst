@@ -487,12 +487,12 @@ Trial of a fixed feed trim
     The timing ECO stage run again on top A's patch database in a separate
     checkout and build folder (4 threads), printing the feeds before the
     trim: the banks' pins read 327.3 to 341.4 ps and the register
-    branches 527.3 to 548.8 ps, within 14 and 22 ps of their targets
-    (347.4 and 548.8 ps). With the stage's trim as it was, the targets
+    branches 527.3 to 548.8 ps, at most 20.1 and 21.5 ps short of their
+    targets (347.4 and 548.8 ps). With the stage's trim as it was, the targets
     climbed to 490.5 and 692.0 ps, as in the build. With the trim's
     targets fixed at the first reading and any swap that leaves its feed
-    further from the target taken back (``flow/clock_top.tcl``, commit of
-    this record): 39 swaps, the banks' pins at 344.2 to 352.4 ps, the
+    further from the target taken back (``flow/clock_top.tcl``, commit
+    1fd66ec): 39 swaps, the banks' pins at 344.2 to 352.4 ps, the
     merge's at 397.9 ps (target 397.6 ps), the register branches at 545.1
     to 552.6 ps, and the stage's end at setup +3.45 ps and hold +7.32 ps
     (the build's timing ECO: -7.07 ps and -48.01 ps). Not carried further.
