@@ -925,7 +925,10 @@ nearest stage. The top's own flip-flops get branches built as in a partition
 (at most four leaves behind a gate before it takes a branch's place), and
 each branch hangs from a rib buffer beside the nearest stage. The feeds and
 the ribs are then grown by delay cells until each is within 12 ps of its
-target. ``axi_clk`` gets its own tree from its own pin, hung from one root
+target. On the routed wires the timing ECO trims them by flavour swaps of
+their cells, which keep every wire, towards the targets of its first
+reading; a swap that leaves its feed further from its target is taken
+back. ``axi_clk`` gets its own tree from its own pin, hung from one root
 buffer that is delayed in the same way until the mean arrival of its
 flip-flops meets the top's core_clk registers' target: the two clocks'
 rising edges are aligned at their pins, and the paths between the command
