@@ -406,11 +406,16 @@ signoff/zrwa_top.toml -D revision=a -j 8 --record``, 2,897 s, drc last)::
     levels               zrwa_bank: its report says FAIL (the bank's hold, above); zrwa_merge: PASS
     drc                  258 rules, clean; power 137.46 mW
 
-The reset path: ``core_reset_n`` (the reset synchronizer's last stage, at
-the spine's east end) is clocked on register branch 1 at 591.7 ps and
-reaches bank 0's ``core_rst_n``, at the far west end, through nine
-buffers at 1,292.2 ps, against a required 1,232.8 ps (the bank's view
-asks 144.4 ps of setup at that pin, its clock pin at 374.8 ps).
+The reset path: ``core_reset_n``, the register after the reset
+synchronizer, stands at x 19.9 um beside bank 0 and is clocked on
+register branch 1 at 591.7 ps. Its scan flip-flop has only an inverted
+output, and the one inverter that restores it for the partitions' pins
+(``_13459_``, INVx13) stands at x 344.3 um, near the middle of its four
+partition loads: the path runs east through five buffers to the
+inverter and back west through four more to bank 0's ``core_rst_n``,
+arriving at 1,292.2 ps against a required 1,232.8 ps (the bank's view
+asks 144.4 ps of setup at that pin; its clock pin at 308.1 ps on the
+capture side).
 
 Flat checks on it (``make checks REVISION=a`` with the flat views from
 that run, ``CHECKS_OUT=build/checks-ct-a``):
@@ -525,9 +530,9 @@ Open
   delay cells grow from FF to SS more than the trunk's wires (a balance
   at FF and SS both, or feeds of buffers and wire rather than delay
   chains), and the trunk's end came 79.7 ps later routed than estimated;
-  the reset synchronizer's last stage, at the spine's east end, reaches
-  bank 0 too late (a clock of its own ahead of the register branches, or
-  a place nearer the middle of the spine). Top A's third pass has its
+  the reset register's path to bank 0 runs out to its inverter in the
+  middle of the die and back (an inverter beside the register, or one
+  for each partition pin, would take the detour out). Top A's third pass has its
   signoff run outstanding, and top B stopped in detailed routing.
 - The layouts of record remain the patch run's partitions and the
   input-repeater run's tops, whose figures the README's table gives; the

@@ -44,8 +44,8 @@ one SRAM write-data pin, which the patch stage's hold repair had read on
 ideal wires (commit 8d3da36 gives SRAM inputs 40 ps more there; a trial
 took the pin out), and -1.0 to -0.4 ps on three inputs. Top A, built from
 its floorplan on those partitions' views, fails its full run on one setup
-path (-59.4 ps, the reset synchronizer's output into bank 0 across the
-die) and on the bank's verdict; everything else passes. Its flat clock
+path (-59.4 ps, the reset register beside bank 0 out to its output
+inverter in the middle of the die and back into bank 0) and on the bank's verdict; everything else passes. Its flat clock
 check passes at FF (412.5 ps, skew 82.1 ps) and fails at SS (710.2 ps,
 skew 168.8 ps): the timing ECO's feed trim aimed every partition feed at
 the latest one (fixed in commit 1fd66ec, whose trial on top A's patch
@@ -143,8 +143,8 @@ input-repeater record gives the paths:
   pins stand at 351.1 to 450.4 ps at SS after the timing ECO's feed trim
   aimed every feed at the latest one, and the trunk's end came 79.7 ps
   later routed than at its clock tree stage (the clock-tree record). Its
-  flat timing misses setup by 96.6 ps at SS on the reset synchronizer's
-  output into bank 0, and hold by 10.0 ps at FF on the banks' SRAM write
+  flat timing misses setup by 96.6 ps at SS on the reset register's
+  path into bank 0, and hold by 10.0 ps at FF on the banks' SRAM write
   data. The figures above stand for the layouts of record.
 - Revision B's port skew passes with 3.9 ps to spare (49.4 ps against
   53.3 ps), the least margin of any signoff figure.
