@@ -409,9 +409,8 @@ signoff/zrwa_top.toml -D revision=a -j 8 --record``, 2,897 s, drc last)::
 The reset path: ``core_reset_n``, the register after the reset
 synchronizer, stands at x 19.9 um beside bank 0 and is clocked on
 register branch 1 at 591.7 ps. Its scan flip-flop has only an inverted
-output, and the one inverter that restores it for the partitions' pins
-(``_13459_``, INVx13) stands at x 344.3 um, near the middle of its four
-partition loads: the path runs east through five buffers to the
+output, and the inverter that restores it on this path (``_13459_``,
+INVx13, four loads) stands at x 344.3 um: the path runs east through five buffers to the
 inverter and back west through four more to bank 0's ``core_rst_n``,
 arriving at 1,292.2 ps against a required 1,232.8 ps (the bank's view
 asks 144.4 ps of setup at that pin; its clock pin at 308.1 ps on the
