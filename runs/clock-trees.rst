@@ -505,7 +505,21 @@ The physical ECO's third pass
     ``fix3`` from the second pass and the final stage from it
     (``FINAL_FROM=fix3``): 10 cells new or changed, the reset path to
     bank 0 at -26.3 ps on the final stage, all else as before. Its full
-    signoff run was started at the end of this record's session.
+    signoff run (``-j 8 --record``, 2,514 s in drc)::
+
+        SIGNOFF FAIL zrwa_top-a (not signed off): 27 passed; failed: slack, levels
+        slack setup/func/SS  -0.026321 ns, core_reset_n$_DFF_P_/QN to u_bank_0/core_rst_n; 1 of 9289 endpoints miss
+        slack hold/func/SS   +0.00421 ns; hold/func/FF +0.010131 ns
+        clocks slew/func/TT  47.35 ps; port_skew core_clk at FF 43.7 ps (at most 53.3)
+        ir drop/VDD          1.7206 %, VSS 1.5807 %; drc clean; power 137.46 mW
+
+    Its flat checks (``CHECKS_OUT=build/checks-ct-a3``): setup -62.3 ps
+    at SS (TNS -1,217.0 ps, the same reset path into bank 0's registers),
+    hold -0.2 ps at SS and -10.0 ps at FF (the banks' SRAM write data),
+    both shift corners and setup at FF pass; core_clk insertion 710.2 ps
+    and skew 169.4 ps at SS, 412.5 ps and 82.1 ps at FF, axi_clk 678.0 ps
+    at SS; the clock arrivals by level within 0.6 ps of the second
+    pass's.
 
 Top B
     Built from its floorplan at 4 threads on the same views to global
@@ -523,16 +537,15 @@ Open
   +1.15 ps there in the flow, against which signoff read 1.2 ps less on
   the fifth build. The bank is to be built again from its routed
   database with it, and its views written again, before the tops.
-- The tops on those views, with the fixed feed trim (a trial above kept
-  the banks' pins within 8.2 ps where the old trim had spread them over
-  95.9 ps); the feeds'
-  delay cells grow from FF to SS more than the trunk's wires (a balance
-  at FF and SS both, or feeds of buffers and wire rather than delay
-  chains), and the trunk's end came 79.7 ps later routed than estimated;
-  the reset register's path to bank 0 runs out to its inverter in the
-  middle of the die and back (an inverter beside the register, or one
-  for each partition pin, would take the detour out). Top A's third pass has its
-  signoff run outstanding, and top B stopped in detailed routing.
+- The tops on those views, with the fixed feed trim (a trial above kept the
+  banks' pins within 8.2 ps where the old trim had spread them over 95.9
+  ps); the feeds' delay cells grow from FF to SS more than the trunk's
+  wires (a balance at FF and SS both, or feeds of buffers and wire rather
+  than delay chains), and the trunk's end came 79.7 ps later routed than
+  estimated; the reset register's path to bank 0 runs out to its inverter
+  in the middle of the die and back (an inverter beside the register, or
+  one for each partition pin, would take the detour out). Top B stopped
+  in detailed routing.
 - The layouts of record remain the patch run's partitions and the
   input-repeater run's tops, whose figures the README's table gives; the
   build cache holds the clock-tree run's partitions and top A, and a build

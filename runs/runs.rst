@@ -577,12 +577,12 @@ clocks. The stage column says where each figure comes from.
      - not measured
    * - clock-trees
      - ``zrwa_top-a``
-     - third pass of the physical ECO, final stage (flow)
+     - third pass of the physical ECO, full signoff run (SIGNOFF FAIL: setup, levels)
      - -26.3 (the same pin)
      - -26.3
-     - +1.7
+     - +4.2
      - 0
-     - 0 (router)
+     - clean
      - not read
      - not measured
    * - clock-trees

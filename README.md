@@ -45,17 +45,17 @@ wires (commit 8d3da36 gives SRAM inputs 40 ps more there; a trial took the
 pin out), and -1.0 to -0.4 ps on three inputs. Top A, built from its
 floorplan on those partitions' views, fails its full run on one setup path
 (-59.4 ps, the reset register beside bank 0 out to its output inverter in
-the middle of the die and back into bank 0) and on the bank's verdict;
-everything else passes. Its flat clock check passes at FF (412.5 ps, skew
-82.1 ps) and fails at SS (710.2 ps, skew 168.8 ps): the timing ECO's feed
-trim aimed every partition feed at the latest one (fixed in commit 1fd66ec,
-whose trial on top A's patch database kept the banks' pins within 8.2 ps of
-each other), and the feeds' delay chains grow more than wire from FF to SS.
-Top B was built to global routing only. The layouts of record, and every
-figure in the table below, are still those of the patch run's partitions
-and the input-repeater run's tops, which a build from this checkout no
-longer makes: the build cache holds the clock-tree run's partitions and top
-A.
+the middle of the die and back into bank 0; -26.3 ps after a third physical
+ECO pass) and on the bank's verdict; everything else passes. Its flat clock
+check passes at FF (412.5 ps, skew 82.1 ps) and fails at SS (710.2 ps, skew
+168.8 ps): the timing ECO's feed trim aimed every partition feed at the
+latest one (fixed in commit 1fd66ec, whose trial on top A's patch database
+kept the banks' pins within 8.2 ps of each other), and the feeds' delay
+chains grow more than wire from FF to SS. Top B was built to global routing
+only. The layouts of record, and every figure in the table below, are still
+those of the patch run's partitions and the input-repeater run's tops,
+which a build from this checkout no longer makes: the build cache holds the
+clock-tree run's partitions and top A.
 
 ## Targets and results
 
