@@ -10,8 +10,9 @@ inputs), and top A was built from its floorplan on these partitions'
 views and misses setup on one reset path and the flat clock budget at SS
 (Top A, below). The flow is commit d936109 (trees), 82acb18 (patch
 stage), 779baac (the physical ECO's hold margin), 11730a3 and 6d3c3d0
-(the physical ECO's routing rounds and wire release) and 8d3da36 (the
-patch stage's SRAM hold margin, tried on the bank only); 3bd4ff7 changed
+(the physical ECO's routing rounds and wire release); 8d3da36 (the
+patch stage's SRAM hold margin) and 1fd66ec (the timing ECO's feed trim)
+came after the builds and were tried on one stage each; 3bd4ff7 changed
 ``make signoff``. Thread counts: the bank at 8 (its physical ECO pass at
 6), each merge at 3, top A at 8; signoff runs at 2 to 8; trials at 2 to 4.
 
