@@ -78,7 +78,7 @@ build/%/floorplan/floorplan.odb: build/%/synth/synth.v flow/floorplan.tcl flow/f
 	$(call flow_env,$*) OUT=$(@D) openroad -no_splash -exit -log $(@D)/floorplan.log flow/floorplan.tcl > /dev/null
 
 # Placement: global placement, scan chains, repair, detailed placement
-build/%/place/place.odb: build/%/floorplan/floorplan.odb flow/place.tcl flow/place_port_registers.tcl flow/place_copies.tcl flow/scan_stitch.tcl flow/levels.mk
+build/%/place/place.odb: build/%/floorplan/floorplan.odb flow/place.tcl flow/place_port_registers.tcl flow/place_copies.tcl flow/place_reset.tcl flow/scan_stitch.tcl flow/levels.mk
 	mkdir -p $(@D)
 	$(call flow_env,$*) OUT=$(@D) openroad -no_splash -exit -log $(@D)/place.log flow/place.tcl > /dev/null
 

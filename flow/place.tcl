@@ -19,6 +19,7 @@ foreach inst $port_registers {
 }
 if {$::env(LEVEL) eq "zrwa_top"} {
   source flow/place_copies.tcl
+  source flow/place_reset.tcl
 }
 
 # Scan chains by location, then the scan flip-flops' inputs are all driven
