@@ -379,6 +379,49 @@ proc shrink_hold_cells {} {
   }
 }
 shrink_hold_cells
+
+# A delay cell drives a short wire only: a new one whose net spans more than
+# 60 um (half perimeter of its pins) gets a BUFx4 after it for all its loads.
+# The repair reads a new net on ideal wires, so it sees no slew there: with
+# the SRAMs' 40 ps above, the trial of this stage on the clock-tree run's
+# fifth bank build put HB4xp67 cells in front of the insert unit's field
+# registers, each driving 3 or 4 write data gates at the table SRAMs 84 to
+# 92 um apart, and the routed result read 344 to 429 ps of slew at SS on 14
+# such nets against the limit of 320 ps. Its delay cells on nets of up to 67
+# um stayed within the limit. The paths into the SRAMs' write data have
+# hundreds of ps of setup.
+proc buffer_long_hold_nets {before_cells} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set buffered 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before_cells $name] || ![regexp {^hold[0-9]+$} $name]
+        || ![string match HB* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    set box [$net getTermBBox]
+    set span [expr {([$box dx] + [$box dy]) / double($dbu)}]
+    if {$span <= 60.0} {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        lappend loads [get_pins [string map {[ \\[ ] \\]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]]
+      }
+    }
+    # Beside the delay cell, which then drives a short wire
+    lassign [$inst getLocation] x y
+    insert_buffer -buffer_cell [lindex [get_lib_cells */BUFx4_ASAP7_75t_R] 0] -load_pins $loads \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name hold_drive_
+    incr buffered
+    puts "patch: hold cell $name drives [llength $loads] loads over [format %.1f $span] um: BUFx4 after it"
+  }
+  puts "patch: $buffered delay cells on long nets given a buffer"
+}
+buffer_long_hold_nets $before_cells
 if {[llength $sram_clock_pins] > 0} {
   unset_clock_uncertainty -hold $sram_clock_pins
 }
