@@ -158,7 +158,9 @@ refuse_pin_changes
 
 # Hold: the cells on the data path of each endpoint that misses hold, the
 # launching flip-flop included, take the slower RVT flavour where the setup
-# slack at their output keeps 30 ps. The
+# slack at their output keeps 30 ps, on every endpoint under 3 ps of hold:
+# the signoff run read the clock-tree run's fifth bank build's input paths
+# about 1.2 ps worse than this stage did (-1.0 ps at req_lanes[6]). The
 # bank's misses of a few ps on input-port paths (second pass) had no other
 # repair that leaves the wires as they are.
 set hold_swaps 0
@@ -168,7 +170,7 @@ for {set round 1} {$round <= 3} {incr round} {
   # gathered first and swapped after
   set chosen [dict create]
   sta::redirect_string_begin
-  report_checks -path_delay min -slack_max 0 -group_path_count 500 -endpoint_path_count 1 -format full
+  report_checks -path_delay min -slack_max 3 -group_path_count 500 -endpoint_path_count 1 -format full
   set report [sta::redirect_string_end]
   set in_data 0
   foreach line [split $report "\n"] {
