@@ -558,3 +558,7 @@ Open
   much of their delay scale differently from the cells between the
   corners; that set its input hold misses. Shorter branch spans or a
   balance at both corners may answer it.
+
+The first three items were taken up in the hold-and-reset run (its
+record): the bank built again from its routed database, both tops from
+their floorplan on it, and the reset pins given an inverter of their own.

@@ -595,5 +595,65 @@ clocks. The stage column says where each figure comes from.
      - not run
      - not read
      - not measured
+   * - hold-reset
+     - ``zrwa_bank`` (the clock-tree run's trial)
+     - trial of the clock-tree run's patch stage, full signoff run (SIGNOFF FAIL: electrical, 54 pins over 320 ps of slew)
+     - +3.4
+     - 0
+     - +0.2
+     - 0
+     - not read
+     - not read
+     - not measured
+   * - hold-reset
+     - ``zrwa_bank`` (sixth build)
+     - from the patch stage, full signoff run (SIGNOFF PASS)
+     - +2.4 (output), +3.1 (register)
+     - 0
+     - +1.5
+     - 0
+     - clean
+     - 18,929 (synthesis)
+     - 51.6% (starting)
+   * - hold-reset
+     - ``zrwa_top-a``
+     - from floorplan on the sixth bank build: global routing (flow)
+     - -86.1
+     - -5,566.9
+     - +3.7
+     - 0
+     - not run
+     - 13,597 (synthesis)
+     - not measured
+   * - hold-reset
+     - ``zrwa_top-a``
+     - final stage from the first physical ECO pass, full signoff run (SIGNOFF PASS)
+     - +6.1
+     - 0
+     - +12.4
+     - 0
+     - clean
+     - 13,597 (synthesis)
+     - not measured
+   * - hold-reset
+     - ``zrwa_top-b``
+     - from floorplan on the sixth bank build: global routing (flow)
+     - -112.7
+     - -7,052.7
+     - +0.4
+     - 0
+     - not run
+     - 13,597 (synthesis)
+     - not measured
+   * - hold-reset
+     - ``zrwa_top-b``
+     - final stage from the second physical ECO pass, full signoff run (SIGNOFF PASS)
+     - +4.7
+     - 0
+     - +14.3
+     - 0
+     - clean
+     - 13,597 (synthesis)
+     - not measured
 
 Each run has a record of its own, named as the run.

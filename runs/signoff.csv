@@ -3,81 +3,81 @@ zrwa_bank,bench_bank_updates_per_kcycle,972
 zrwa_bank,bench_lookup_latency_cycles,8
 zrwa_bank,bench_lookups_per_kcycle,4000
 zrwa_bank,bench_near_full_updates_per_kcycle,500
-zrwa_bank,cell_area_um2,3395.7
+zrwa_bank,cell_area_um2,3450.14
 zrwa_bank,core_area_um2,18610.1
 zrwa_bank,die_area_um2,18936.7
 zrwa_bank,excepted_endpoints,0
 zrwa_bank,exceptions,4
-zrwa_bank,hold_slack_ns,0.000219
+zrwa_bank,hold_slack_ns,0.001452
 zrwa_bank,period_ns,1.06665
-zrwa_bank,power_mw,31.2858
-zrwa_bank,setup_slack_ns,0.00308
+zrwa_bank,power_mw,31.368
+zrwa_bank,setup_slack_ns,0.002412
 zrwa_bank,synth_cells,18929
 zrwa_bank,timed_endpoints,14240
-zrwa_bank,wire_length_um,266587
+zrwa_bank,wire_length_um,264741
 zrwa_merge-a,bench_bank_updates_per_kcycle,972
 zrwa_merge-a,bench_lookup_latency_cycles,8
 zrwa_merge-a,bench_lookups_per_kcycle,4000
 zrwa_merge-a,bench_near_full_updates_per_kcycle,500
-zrwa_merge-a,cell_area_um2,1090.47
+zrwa_merge-a,cell_area_um2,1072.14
 zrwa_merge-a,core_area_um2,4642.04
 zrwa_merge-a,die_area_um2,4811.86
 zrwa_merge-a,excepted_endpoints,0
 zrwa_merge-a,exceptions,4
-zrwa_merge-a,hold_slack_ns,0.005751
+zrwa_merge-a,hold_slack_ns,0.018979
 zrwa_merge-a,period_ns,1.06665
-zrwa_merge-a,power_mw,6.52004
-zrwa_merge-a,setup_slack_ns,0.00853
+zrwa_merge-a,power_mw,6.54954
+zrwa_merge-a,setup_slack_ns,0.00577
 zrwa_merge-a,synth_cells,5253
 zrwa_merge-a,timed_endpoints,5348
-zrwa_merge-a,wire_length_um,50831.2
+zrwa_merge-a,wire_length_um,50600.3
 zrwa_merge-b,bench_bank_updates_per_kcycle,972
 zrwa_merge-b,bench_lookup_latency_cycles,8
 zrwa_merge-b,bench_lookups_per_kcycle,4000
 zrwa_merge-b,bench_near_full_updates_per_kcycle,500
-zrwa_merge-b,cell_area_um2,1083.67
+zrwa_merge-b,cell_area_um2,1058.57
 zrwa_merge-b,core_area_um2,4337.26
 zrwa_merge-b,die_area_um2,4491.07
 zrwa_merge-b,excepted_endpoints,0
 zrwa_merge-b,exceptions,4
-zrwa_merge-b,hold_slack_ns,0.010672
+zrwa_merge-b,hold_slack_ns,0.009534
 zrwa_merge-b,period_ns,1.06665
-zrwa_merge-b,power_mw,6.55429
-zrwa_merge-b,setup_slack_ns,0.001677
+zrwa_merge-b,power_mw,6.54223
+zrwa_merge-b,setup_slack_ns,0.001093
 zrwa_merge-b,synth_cells,5253
 zrwa_merge-b,timed_endpoints,5348
-zrwa_merge-b,wire_length_um,50196.4
+zrwa_merge-b,wire_length_um,49564.8
 zrwa_top-a,bench_bank_updates_per_kcycle,972
 zrwa_top-a,bench_lookup_latency_cycles,8
 zrwa_top-a,bench_lookups_per_kcycle,4000
 zrwa_top-a,bench_near_full_updates_per_kcycle,500
-zrwa_top-a,cell_area_um2,3971.1
+zrwa_top-a,cell_area_um2,3840.5
 zrwa_top-a,core_area_um2,118876
 zrwa_top-a,die_area_um2,119791
 zrwa_top-a,excepted_endpoints,28
 zrwa_top-a,exceptions,8
-zrwa_top-a,hold_slack_ns,0.008985
+zrwa_top-a,hold_slack_ns,0.012368
 zrwa_top-a,max_delays_ns,1.0667
 zrwa_top-a,period_ns,1.06665
-zrwa_top-a,power_mw,137.269
-zrwa_top-a,setup_slack_ns,0.004576
+zrwa_top-a,power_mw,137.517
+zrwa_top-a,setup_slack_ns,0.006111
 zrwa_top-a,synth_cells,13597
 zrwa_top-a,timed_endpoints,19120
-zrwa_top-a,wire_length_um,418512
+zrwa_top-a,wire_length_um,415964
 zrwa_top-b,bench_bank_updates_per_kcycle,972
 zrwa_top-b,bench_lookup_latency_cycles,8
 zrwa_top-b,bench_lookups_per_kcycle,4000
 zrwa_top-b,bench_near_full_updates_per_kcycle,500
-zrwa_top-b,cell_area_um2,3985.34
+zrwa_top-b,cell_area_um2,3851.28
 zrwa_top-b,core_area_um2,116954
 zrwa_top-b,die_area_um2,117789
 zrwa_top-b,excepted_endpoints,28
 zrwa_top-b,exceptions,8
-zrwa_top-b,hold_slack_ns,0.013192
+zrwa_top-b,hold_slack_ns,0.014264
 zrwa_top-b,max_delays_ns,1.0667
 zrwa_top-b,period_ns,1.06665
-zrwa_top-b,power_mw,137.279
-zrwa_top-b,setup_slack_ns,0.007265
+zrwa_top-b,power_mw,137.488
+zrwa_top-b,setup_slack_ns,0.004739
 zrwa_top-b,synth_cells,13597
 zrwa_top-b,timed_endpoints,19120
-zrwa_top-b,wire_length_um,417667
+zrwa_top-b,wire_length_um,414544
