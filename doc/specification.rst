@@ -106,7 +106,10 @@ the pin straight through, so that the tester controls the reset.
 
 Behind the synchronizer the reset is a registered synchronous signal, and
 every other flip-flop is a plain scan flip-flop without an asynchronous
-reset. Handshake outputs are closed from flip-flops one edge before the logic
+reset. The top's reset register drives its own logic through one inverter
+and the five partitions' reset pins through a second inverter beside it,
+whose net is buffered along the pins (placement, ``flow/place_reset.tcl``).
+Handshake outputs are closed from flip-flops one edge before the logic
 behind them is reset:
 
 .. list-table::

@@ -8,157 +8,119 @@ ASAP7 at 937.5 MHz as a top level with four identical hardened bank
 partitions and a merge partition, 30 SRAMs in all, in two revisions (B gives
 a 3.648 um strip of the south edge away).
 
-![Routed top level, revision A (input-repeater run)](runs/pictures/zrwa_top-a-final-input-repeaters.png)
+![Routed top level, revision A (hold-and-reset run)](runs/pictures/zrwa_top-a-final-hold-reset.png)
 
-All five layouts sign off by the machine's `signoff` command
-(`SIGNOFF PASS`): the bank and the merges of both revisions (patch run) and
-both tops (input-repeater run, `runs/input-repeaters.rst`), so every level
-of revision A and of revision B passes its full signoff run. The design as
-a whole is **not signed off**: two of the project's own checks fail.
-Flat timing across the hierarchy misses setup at SS by 3.6 ps on revision
-A (four endpoints, an input port through the top into the merge) and by
-14.4 ps on B (input ports into the command input's skid registers, and
-5.8 ps through a partition pin), with hold -0.6 ps at FF inside bank 3 on
-B; the flat clock check reads 723.7 ps (A) and 675.8 ps (B)
-of core_clk insertion at SS (limit 600 ps), and a skew of 128.8 ps on A
-(limit 100 ps; B's 92.7 ps passes at SS, and its 100.9 ps at FF misses
-by 0.9 ps). Both stand in `signoff/pending` with their causes.
-The input-repeater run took the tops through further passes of the
-physical ECO: repeaters in front of partition inputs that the top drove
-with slow edges, which the partitions' timing views do not see, a 30 ps
-margin on paths into the partitions in the stage's repairs, and the
-buffers that split a clock leaf hung beside the leaf buffer rather than
-behind it. Flat setup went from -30.4 to -3.6 ps on A and from -81.3 to
--14.4 ps on B, and B's flat skew at SS from 138.2 to 92.7 ps.
+All five layouts of the hold-and-reset run (`runs/hold-reset.rst`) sign
+off by the machine's `signoff` command (`SIGNOFF PASS`), with clock trees
+built to the specification's clock budget: the bank's sixth build, both
+merges' third builds of the clock-tree run (`runs/clock-trees.rst`), and
+both tops built from their floorplan on them, so every level of revision
+A and of revision B passes its full signoff run. These are the layouts of
+record, and `runs/signoff.csv` holds their figures. The design as a whole
+is **not signed off**: flat timing across the hierarchy misses setup at
+SS in the functional mode (revision A -45.8 ps, from the spine's
+`granted[1]` register into the merge's `u_table.start_tag` and
+`start_zone` registers; revision B: see the open items), while every hold
+check and every other mode and corner passes. The flat clock check passes
+on A at both corners (core_clk insertion 588.3 ps at SS and 396.0 ps at
+FF, skew 82.1 and 95.7 ps; axi_clk 524.9 ps), the first time it has.
+
+The run's changes: the bank's patch stage gives the SRAMs' clock pins 40
+ps more hold in its repair (commit 8d3da36) and puts a buffer after each
+new delay cell whose net spans more than 60 um (d6204ec: a trial without
+it failed signoff's slew check on 54 pins); the timing ECO swaps flavours
+on every endpoint under 3 ps of hold (39f6642); the timing ECO's feed
+trim keeps its first targets (1fd66ec), so the banks' clock pins came
+within 4 ps of each other; and the partitions' five reset pins get an
+inverter of their own beside the top's reset register (b02654d), which
+took out the reset path that failed the clock-tree run's top A by 59.4
+ps. Top A's second physical ECO pass stopped in its routing check with
+DRT-1231 (a pin without an access point), and its final stage is built
+from the first pass, which the build from this checkout does not do by
+itself (`FINAL_FROM=fix`; the open items).
 The RTL is frozen (commit 128d48d, six changes since, each with its reason
 in the specification's RTL freeze).
 
-The clock-tree run (`runs/clock-trees.rst`) builds the clock trees to the
-specification's budget: a partition's tree level by level with every sink
-four cells from the pin and its leaves balanced by delay cells, and at the
-top a trunk stage every 80 um with the top's flip-flops on branches that
-hang from rib buffers beside the trunk (commit d936109). Both merges were
-built again with it and pass their full signoff runs. The bank, built again
-with it, fails its full signoff run on hold alone: -10.0 ps at FF at one
-SRAM write-data pin, which the patch stage's hold repair had read on ideal
-wires (commit 8d3da36 gives SRAM inputs 40 ps more there; a trial took the
-pin out), and -1.0 to -0.4 ps on three inputs. Top A, built from its
-floorplan on those partitions' views, fails its full run on one setup path
-(-59.4 ps, the reset register beside bank 0 out to its output inverter in
-the middle of the die and back into bank 0; -26.3 ps after a third physical
-ECO pass) and on the bank's verdict; everything else passes. Its flat clock
-check passes at FF (412.5 ps, skew 82.1 ps) and fails at SS (710.2 ps, skew
-168.8 ps): the timing ECO's feed trim aimed every partition feed at the
-latest one (fixed in commit 1fd66ec, whose trial on top A's patch database
-kept the banks' pins within 8.2 ps of each other), and the feeds' delay
-chains grow more than wire from FF to SS. Top B was built to global routing
-only. The layouts of record, and every figure in the table below, are still
-those of the patch run's partitions and the input-repeater run's tops,
-which a build from this checkout no longer makes: the build cache holds the
-clock-tree run's partitions and top A.
-
 ## Targets and results
 
-Figures from the full `signoff run` of each level in the patch run unless the
-row says otherwise; "patch" names that run (`runs/patch.rst`),
-"response-path" the run after it (`runs/response.rst`), which rebuilt both
-tops from synthesis with the flow of commit 4c858db and the RTL of commit
-2e70ded on the patch run's partitions, and "physical-ECO" the run after
-that (`runs/physical-eco.rst`), which took both tops from the
-response-path run's timing ECO through the flow's `fix` and `fix2` stages
-(commits 7b42e42 to 2250af6), and "route-repair" the run after that
-(`runs/route-repair.rst`), which took both tops through that stage again
-with the router's repair step and the port-register changes (commits
-61cc18c and 0562832), and "input-repeaters" the run after that
-(`runs/input-repeaters.rst`), which took both tops from the route-repair
-run's second pass through further passes of the stage (commit 6c02ffd and
-the versions before it that the record names; A's layout from its fifth
-pass, B's from its fourth). `runs/signoff.csv` holds the figures
-of the full run of each layout of record (the clock-tree run's runs are in
-its record). The patch run's partition layouts were
-built with the flow of commit 8ee0573 (the bank's patch stage with the setup
-margin of commit f823edd, 5 ps; the record names each).
+Figures from the full `signoff run` of each layout of record unless the row
+says otherwise: "hold-reset" names the hold-and-reset run
+(`runs/hold-reset.rst`: the bank's sixth build with the flow of commit
+39f6642, both tops from their floorplan with the flow of commit 39f6642
+and top A's final stage from its first physical ECO pass), "clock-trees"
+the clock-tree run (`runs/clock-trees.rst`), whose third builds of the
+merges (flow of commit d936109 and the commits that its record names)
+are the merges of record; their full runs were repeated in the
+hold-and-reset run with `--record`. `runs/signoff.csv` holds the figures
+of those runs. The earlier runs' records (patch, response-path,
+physical-ECO, route-repair, input-repeaters) hold the figures of the
+layouts of record before.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles | at least 3,990 | 4,000 | bench `workload` (patch, every level) |
-| updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full` (patch) |
-| lookup latency without contention | at most 8 cycles | 8 | bench `workload` (patch) |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level | patch |
-| core clock at SS, setup | 0 ps | bank +3.1, merge A +8.5, merge B +1.7 (patch); top A +4.6, top B +7.3 | patch; input-repeaters for the tops |
-| hold at SS and FF | 0 ps | bank +0.2 at FF, merge A +5.8, merge B +10.7 (patch); top A +9.0, top B +13.2 | patch; input-repeaters for the tops |
-| clock slew at TT | 60 ps | bank 45.9, merge A 31.3, merge B 35.7 (patch); top A 51.8, top B 48.5 | patch; input-repeaters for the tops |
-| port skew at the port registers | 53.3 ps | top A 41.8, top B 49.4 | input-repeaters |
-| flat insertion, skew | 600 ps, 100 ps | core_clk insertion 723.7 ps (A) and 675.8 ps (B) at SS, skew 128.8 and 92.7 ps at SS (B passes), 108.2 and 100.9 ps at FF; FF insertion 480.1 and 451.6 ps; axi_clk 640.8 and 607.0 ps at SS | `make checks REVISION=a|b`, input-repeaters |
-| flat setup and hold | 0 ps | A: setup -3.6 ps at SS (func; four endpoints, `cpy_ready` into the merge's `cpy_data`), every other mode and corner and all hold met; B: setup -14.4 ps at SS (func; `cmd_data` inputs into `u_command_input.skid_data`, whose budgets flat timing counts from 616.6 ps; -5.8 ps into bank 3's `head_valid`), hold -0.6 ps at FF (func, inside bank 3, as before), both shift corners met | `make checks REVISION=a|b`, input-repeaters |
-| static IR drop | 3% per rail (1% in a partition) | bank 0.60%, merge A 0.37%, merge B 0.37% (patch); top A 1.72%, top B 1.73% | patch; input-repeaters for the tops |
-| power on the workload | none | bank 31.3 mW, merge A 6.52 mW, merge B 6.55 mW (patch); chip 137.27 mW (A), 137.28 mW (B), the partitions counted with their own runs | patch; input-repeaters for the chip |
-| SLVT share | at most 25% of cells | 3.6% of the chip on both revisions (bank 3.6%; merge 3.5% A, 4.4% B; top 3.3% A, 3.2% B) | `make checks REVISION=a|b`, input-repeaters |
-| starting utilization | bank 52%, merge 50% (B 54%) | bank 51.6%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b`, route-repair |
+| lookups per 1,000 cycles | at least 3,990 | 4,000 | bench `workload` (hold-reset, every level) |
+| updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full` (hold-reset) |
+| lookup latency without contention | at most 8 cycles | 8 | bench `workload` (hold-reset) |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level | hold-reset |
+| core clock at SS, setup | 0 ps | bank +2.4 (an output; +3.1 at a register), merge A +5.8, merge B +1.1, top A +6.1, top B +4.7 | hold-reset (merges: clock-trees) |
+| hold at SS and FF | 0 ps | bank +1.5 at FF, merge A +19.0, merge B +9.5, top A +12.4, top B +14.3 | hold-reset (merges: clock-trees) |
+| clock slew at TT | 60 ps | bank 44.8, merge A 25.4, merge B 33.1, top A 52.6, top B 49.6 | hold-reset (merges: clock-trees) |
+| port skew at the port registers | 53.3 ps | top A 43.2 at SS, 47.2 at FF; top B 28.4 at SS, 50.1 at FF; bank 23.8, merge A 25.2, merge B 27.7 at SS | hold-reset (merges: clock-trees) |
+| flat insertion, skew | 600 ps, 100 ps | A passes: core_clk 588.3 ps at SS and 396.0 ps at FF, skew 82.1 and 95.7 ps, axi_clk 524.9 ps; B: core_clk 606.5 ps at SS (7 sinks over), 409.8 ps at FF, skew 82.2 and 99.0 ps, axi_clk 546.9 ps | `make checks REVISION=a|b`, hold-reset |
+| flat setup and hold | 0 ps | setup -45.8 ps (A) and -43.0 ps (B) at SS in the functional mode, from `u_spine.granted[1]` into the merge's `u_table.start_tag` and `start_zone`; every other mode and corner and all hold met (hold at FF +12.4 and +13.9 ps) | `make checks REVISION=a|b`, hold-reset |
+| static IR drop | 3% per rail: 2% at the top, 1% in a partition | bank 0.63% (VSS), merge A 0.56%, merge B 0.40%, top A 1.72%, top B 1.73% | hold-reset (merges: clock-trees) |
+| power on the workload | none | bank 31.37 mW, merge A 6.55 mW, merge B 6.54 mW; chip 137.52 mW (A), 137.49 mW (B), the partitions counted with their own runs | hold-reset (merges: clock-trees) |
+| SLVT share | at most 25% of cells | 3.4% (A) and 3.5% (B) of the chip (bank 3.7%; merge 3.4% A, 4.1% B; top 2.3% A, 2.6% B) | `make checks REVISION=a|b`, hold-reset |
+| starting utilization | bank 52%, merge 50% (B 54%) | bank 51.6%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b`, hold-reset |
 | outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,936.7, 4,811.9 (B 4,491.1), 119,791 | patch |
-| DRC, LVS, equivalence | clean | clean at every level: bank and both merges (patch), both tops (router violations 0, DRC 0 in the deck's 242 sampled windows of 1,210, which signoff draws) | patch; input-repeaters for the tops |
-| full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B (patch), top A, top B (input-repeaters) | patch; input-repeaters |
+| DRC, LVS, equivalence | clean | clean at every level (router violations 0 on both tops; DRC 0 in the deck's 242 sampled windows of 1,210 on each top, which signoff draws) | hold-reset (merges: clock-trees) |
+| full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B, top A, top B | hold-reset (merges: clock-trees) |
 | kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins` and `make check-kept-pins-faults`, input-repeaters |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause, and the
-input-repeater record gives the paths:
+hold-and-reset record gives the paths:
 
-- `flat_timing`: setup at SS in the functional mode, -3.6 ps on revision A
-  (four endpoints: the input port `cpy_ready` through the top into the
-  merge's `cpy_data`, behind a repeater 3.8 um from its driver that the
-  stage as it now stands neither places nor keeps; the sixth pass that took
-  it out stopped with signal 11 inside `repair_timing` and was not run
-  again) and -14.4 ps on B (the `cmd_data` inputs into the command input's
-  skid registers, through hold buffers; and -5.8 ps from
-  `command_data[125]` into bank 3's `head_valid`), with hold -0.6 ps at FF
-  inside bank 3 on B, which the
-  bank's own run meets by +0.2 ps. The worst of these are port paths: the
-  flat check counts their budgets from the reference that the SDC finds in
-  the flat netlist, whose port registers include the partitions' own,
-  644.8 ps (A) and 616.6 ps (B) at SS, where the tops' signoff runs count
-  from their port registers' mean, 599.6 and 567.4 ps; the hand-off's
-  flat timing summary, whose stand-alone SDC counts from those means, reads
-  A at +1.7 ps and B at -5.8 ps (bank 3's `head_valid`). The partitions'
-  input slews, which the
-  route-repair run's misses came from, are now repeated where the slack
-  allows, and what is left is within the 5% derate of the clock trees'
-  insertion (about 30 ps a side at 600 ps). Every other mode and corner
-  passes.
-- `clock_tree`: core_clk insertion 723.7 ps (A) and 675.8 ps (B) at SS
-  (limit 600), skew 128.8 ps (A) at SS, and 108.2 ps (A) and 100.9 ps (B)
-  at FF (limit 100; B's 92.7 ps at SS passes); axi_clk 640.8 and 607.0 ps.
-  The banks' own sinks alone reach 703.7 ps (A) and 675.0 ps (B): their
-  pins at about 340 to 380 ps behind a trunk of nine BUFx16f stages, and
-  the bank's own tree adds 251 to 322 ps in flat timing. Trials at the
-  clock tree stage (input-repeater record) brought the trunk's end 30 ps
-  earlier with a stage every 80 um, and the bank's tree 14.5 ps earlier on
-  average with its clock gates sized for their load. The clock-tree run
-  rebuilt both trees (its record): the bank's tree at the clock tree stage
-  now reads 225.0 to 253.4 ps at SS (258.8 to 322.9 ps before), and a trial
-  of the top's clock tree stage put the banks' pins at 270.8 to 286.7 ps
-  and the top's flip-flops at 464.3 to 531.6 ps; the merges so built sign
-  off, the bank not yet. Top A built on them reads 710.2 ps and a skew of
-  168.8 ps at SS, and passes at FF (412.5 ps, 82.1 ps): its partitions'
-  pins stand at 351.1 to 450.4 ps at SS after the timing ECO's feed trim
-  aimed every feed at the latest one, and the trunk's end came 79.7 ps
-  later routed than at its clock tree stage (the clock-tree record). Its
-  flat timing misses setup by 96.6 ps at SS on the reset register's
-  path into bank 0, and hold by 10.0 ps at FF on the banks' SRAM write
-  data. The figures above stand for the layouts of record.
-- Revision B's port skew passes with 3.9 ps to spare (49.4 ps against
-  53.3 ps), the least margin of any signoff figure.
-- No `make signoff` has run from a clean checkout end to end: at this
-  machine's speed it took about 9 to 10 hours with the levels built one
-  after another (bank about 3.5 hours, each top about 5 hours after it,
-  signoff about 1 hour), longer than one working session here. It now
-  builds the partitions side by side and then the tops side by side, and a
-  run that a session's end stops goes on in the next checkout of the same
-  commits (`flow/restore_dates.py`); the bank's global routing took 13
-  minutes in the clock-tree run against 54 before. Neither has been tried
-  as a whole. `signoff run --release` was not run (it admits no
-  open item, and the two above are open), and no release has been made.
+- `flat_timing`: setup at SS in the functional mode, -45.8 ps on
+  revision A and -43.0 ps on B, in both from the spine's `granted[1]`
+  register through the top into the merge's `u_table.start_tag` and
+  `start_zone` registers. The top's last gate before the merge's pin
+  gives it 254.7 ps of slew, and the hold delay cell right behind the pin
+  inside the merge takes 239.8 ps with it; the top's signoff run, which
+  reads the merge as its timing view, meets the path, and the physical
+  ECO repeats only partition inputs whose slack is short in the top's own
+  timing. Every hold check, and every other mode and corner, passes on
+  both revisions. Next: repeat such inputs by their slew alone, or judge
+  them on the partition's own netlist.
+- `clock_tree`: revision B's core_clk insertion at SS is 606.5 ps (limit
+  600; 7 of 17,037 sinks over, inside bank 3), its banks' pins standing
+  about 18 ps later than A's; skew (82.2 ps at SS, 99.0 ps at FF) and FF
+  insertion pass. Revision A passes at both corners (588.3 ps, skew 82.1
+  and 95.7 ps). Three earlier, different attempts missed this target
+  (the stock tree, 1,029.5 ps; the input-repeater run, 723.7 ps; the
+  clock-tree run, 710.2 ps), each with its cause in its record; this run
+  is the fourth, and B's best figure is the one above.
+- Top A's second physical ECO pass stopped in its routing check with
+  DRT-1231 (the scan enable pin of `u_order_queue.g_entry[8].data[16]`
+  without an access point after the pass moved cells), so its final stage
+  was built from the first pass with `FINAL_FROM=fix`; a build from this
+  checkout runs the second pass and stops there. The closing guide's
+  answer (destroy those nets' wires and route again) is not yet in the
+  stage.
+- The merges of record are the clock-tree run's third builds, made before
+  the patch stage's SRAM margin (commit 8d3da36), its delay-cell buffers
+  (d6204ec) and the timing ECO's hold margin (39f6642): a build from this
+  checkout makes them anew with those, and that build has not been run.
+- No `make signoff` has run from a clean checkout end to end: the levels
+  took about 1.5 hours (the bank from its patch stage) and 4 hours (the
+  tops from their floorplan, side by side) here, with signoff about 50
+  minutes, and a whole build from synthesis is longer than one working
+  session. It builds the partitions side by side and then the tops side
+  by side, and a run that a session's end stops goes on in the next
+  checkout of the same commits (`flow/restore_dates.py`). `signoff run
+  --release` was not run (it admits no open item, and the ones above are
+  open), and no release has been made.
 
 The four-state reset simulation passes on the RTL. Mutant survivors that
 still want a test, and those that no port test reaches, are listed in
