@@ -159,8 +159,12 @@ build/%/fix6/fix6.odb: build/%/fix5/fix5.odb $(FIX_SCRIPTS)
 	$(call fix_recipe,$*,fix5,build/$*/fix5/fix5.odb)
 # The final database comes from the physical ECO's second pass at the top and from the
 # timing ECO at the partitions (or, with FINAL_FROM=route, from the routed
-# database itself)
-final_from = $(or $(FINAL_FROM),$(if $(filter zrwa_top,$(call level_of,$(1))),fix2,eco))
+# database itself). Top A's comes from the first pass: in the hold-and-reset
+# run its second pass stopped in the routing check with DRT-1231 (a scan
+# enable pin that the pass's placement left without an access point), and
+# its layout of record was built from the first pass, which signs off.
+zrwa_top-a.final_from = fix
+final_from = $(or $(FINAL_FROM),$($(1).final_from),$(if $(filter zrwa_top,$(call level_of,$(1))),fix2,eco))
 build/%/final/final.odb: build/%/$$(call final_from,$$*)/$$(call final_from,$$*).odb flow/final.tcl
 	$(call stage_recipe,$*,final)
 

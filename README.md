@@ -36,8 +36,8 @@ inverter of their own beside the top's reset register (b02654d), which
 took out the reset path that failed the clock-tree run's top A by 59.4
 ps. Top A's second physical ECO pass stopped in its routing check with
 DRT-1231 (a pin without an access point), and its final stage is built
-from the first pass, which the build from this checkout does not do by
-itself (`FINAL_FROM=fix`; the open items).
+from the first pass, as `flow/flow.mk` now sets for top A (the open
+items).
 The RTL is frozen (commit 128d48d, six changes since, each with its reason
 in the specification's RTL freeze).
 
@@ -104,10 +104,10 @@ hold-and-reset record gives the paths:
 - Top A's second physical ECO pass stopped in its routing check with
   DRT-1231 (the scan enable pin of `u_order_queue.g_entry[8].data[16]`
   without an access point after the pass moved cells), so its final stage
-  was built from the first pass with `FINAL_FROM=fix`; a build from this
-  checkout runs the second pass and stops there. The closing guide's
-  answer (destroy those nets' wires and route again) is not yet in the
-  stage.
+  was built from the first pass, and `flow/flow.mk` now builds top A's
+  final stage from the first pass (`zrwa_top-a.final_from`). The routing
+  check has no answer to DRT-1231 yet (the closing guide's, to destroy
+  the nets' wires and route again, was not tried).
 - The merges of record are the clock-tree run's third builds, made before
   the patch stage's SRAM margin (commit 8d3da36), its delay-cell buffers
   (d6204ec) and the timing ECO's hold margin (39f6642): a build from this
