@@ -258,3 +258,17 @@ repeats a partition input for its slew only where its slack is short,
 left it alone. The flat clock figures at SS follow the banks' pins: A's
 stood at 323.7 to 327.4 ps after the timing ECO, B's at 343.3 to 344.5
 ps, and the bank's tree adds up to about 262 ps to its latest sink.
+
+``make simchecks REVISION=a`` on the final netlists: its first try stopped
+in the scan shift simulation's compile at every level (the clock-tree
+run's netlists use the LVT clock gates ICGx3 and ICGx5, and the models had
+RVT only); with the models in every size and flavour (commit b26557d) the
+scan shift passes through both chains of the bank and of merge A and all
+12 chains of top A (4,350 load and 4,350 unload cycles, 0 failing), and
+the four-state reset simulation passes (1,026 cycles). ``make scan-sim
+REVISION=b`` then passed at every level too (both chains of merge B, all
+12 chains of top B).
+
+Top A's final stage from the first physical ECO pass is now the flow's
+own setting (``zrwa_top-a.final_from`` in ``flow/flow.mk``, commit
+9b0959f), so a build from the checkout makes that layout again.

@@ -122,7 +122,9 @@ hold-and-reset record gives the paths:
   --release` was not run (it admits no open item, and the ones above are
   open), and no release has been made.
 
-The four-state reset simulation passes on the RTL. Mutant survivors that
+The scan shift simulation passes through every chain of all three levels
+of both revisions on the layouts of record, and the four-state reset
+simulation passes on the RTL (hold-and-reset record). Mutant survivors that
 still want a test, and those that no port test reaches, are listed in
 `tb/README.rst`. `tb/pending` is empty.
 
