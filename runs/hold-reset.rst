@@ -272,3 +272,7 @@ REVISION=b`` then passed at every level too (both chains of merge B, all
 Top A's final stage from the first physical ECO pass is now the flow's
 own setting (``zrwa_top-a.final_from`` in ``flow/flow.mk``, commit
 9b0959f), so a build from the checkout makes that layout again.
+
+``make check-kept-pins`` on the two routed tops: 0 failed (228 west, 112
+north and 30 east pins alike with y less 3.648 um, 164 south pins in
+order and on their own south edge).

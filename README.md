@@ -75,7 +75,7 @@ layouts of record before.
 | outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,936.7, 4,811.9 (B 4,491.1), 119,791 | patch |
 | DRC, LVS, equivalence | clean | clean at every level (router violations 0 on both tops; DRC 0 in the deck's 242 sampled windows of 1,210 on each top, which signoff draws) | hold-reset (merges: clock-trees) |
 | full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B, top A, top B | hold-reset (merges: clock-trees) |
-| kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins` and `make check-kept-pins-faults`, input-repeaters |
+| kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins` (hold-reset) and `make check-kept-pins-faults` (input-repeaters) |
 
 ## Open items
 
