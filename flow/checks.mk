@@ -74,7 +74,7 @@ estimated-views:
 
 # Each check on planted faults, which it must report by the named item:
 # uncertainty beyond the cycle for the flat timing, a partition without
-# parasitics, limits of 1 ps for the clock tree, and doctored copies of the
+# parasitics, the top's signoff record without its reference pins, limits of 1 ps for the clock tree, and doctored copies of the
 # databases for the shares
 FAULTS := $(CHECKS_OUT)/faults
 TOP_FUNC_SDC := constraints/zrwa_top.func.sdc
@@ -98,6 +98,14 @@ flat-timing-faults:
 	    MERGE_VIEWS=$(FAULTS)/merge sta -no_splash -exit flow/checks/flat_timing.tcl \
 	    > $(FAULTS)/flat_spef.log 2>&1; then echo "flat_timing passed with the fault"; exit 1; fi
 	grep '^FAIL read .*parasitics' $(FAULTS)/flat_spef.log
+	@echo "== flat timing, the top's signoff record without its reference pins"
+	rm -rf $(FAULTS)/top && mkdir -p $(FAULTS)/top/timing/func/SS
+	ln -s $(abspath $(FLAT_TOP))/layout $(abspath $(FLAT_TOP))/parasitics $(FAULTS)/top/
+	grep -v -e '-reference_pin' $(FLAT_TOP)/timing/func/SS/sta.tsv > $(FAULTS)/top/timing/func/SS/sta.tsv
+	if MODE=func CORNER=ss REPORTS=$(FAULTS)/flat_reference THREADS=$(CHECK_THREADS) $(flat_env) SDC=$(TOP_FUNC_SDC) \
+	    TOP_VIEWS=$(FAULTS)/top sta -no_splash -exit flow/checks/flat_timing.tcl \
+	    > $(FAULTS)/flat_reference.log 2>&1; then echo "flat_timing passed with the fault"; exit 1; fi
+	grep '^FAIL port budget reference core_clk' $(FAULTS)/flat_reference.log
 
 clock-tree-faults:
 	mkdir -p $(FAULTS)

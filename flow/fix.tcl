@@ -286,7 +286,7 @@ puts "fix: $split clock leaves split"
 # after it at SS on a leaf of counters (clkbuf_leaf_80, 73 ps behind its
 # driver). Such a register moves to a clock net that reaches within 60 um
 # of it, behind the same clock gate or root, at most 40 ps from the mean
-# there, the nearest and closest to the mean first.
+# there, the nearest first and the one that moves it least (below).
 proc clock_source {net} {
   # The first clock gate or port above a clock net, which a register must
   # keep when it changes leaves
@@ -314,10 +314,13 @@ proc clock_source {net} {
 # ones were the return queue's ready_near (+50.3 ps at SS), which captures
 # rsp_ready and gains from its late clock, and cpy_ready_seen (+48.9 ps)
 set skew_limit 51.0
-set port_corner [lindex $::env(CORNERS) 0]
 # Each register is measured as signoff measures it: the mean of its early
-# and late arrival at one corner, against the mean of its clock's registers
-# at that corner (clock gates and partitions are no sinks)
+# and late arrival at a corner, against the mean of its clock's registers
+# at that corner (clock gates and partitions are no sinks), at every corner
+# of the stage, and its offset is the one furthest from zero. Measured at
+# SS alone up to the flat-setup run, where revision B's cpy_ready_seen sat
+# 53.5 ps before the mean at FF (signoff's port_skew/func/FF, limit 53.3 ps),
+# which the stage had not read.
 proc register_offset {pin} {
   # The arrivals are read from the timer's paths, which an edit clears until
   # the timing is brought up to date
@@ -327,13 +330,20 @@ proc register_offset {pin} {
     return ""
   }
   set clock [lindex [dict keys $times] 0]
-  if {![dict exists $times $clock $::port_corner]} {
-    return ""
+  set offset ""
+  foreach corner $::env(CORNERS) {
+    if {![dict exists $times $clock $corner]} {
+      return ""
+    }
+    if {![dict exists $::clock_means $clock $corner]} {
+      dict set ::clock_means $clock $corner [mean_clock_arrival $clock $corner]
+    }
+    set here [expr {[sta::time_sta_ui [dict get $times $clock $corner]] - [dict get $::clock_means $clock $corner]}]
+    if {$offset eq "" || abs($here) > abs($offset)} {
+      set offset $here
+    }
   }
-  if {![dict exists $::clock_means $clock]} {
-    dict set ::clock_means $clock [mean_clock_arrival $clock $::port_corner]
-  }
-  return [expr {[sta::time_sta_ui [dict get $times $clock $::port_corner]] - [dict get $::clock_means $clock]}]
+  return $offset
 }
 set clock_means [dict create]
 set data_ports {}
@@ -433,6 +443,12 @@ foreach name [dict keys $port_registers] {
   }
   set source [clock_source $net]
   lassign [centre [$inst getBBox]] reg_x reg_y
+  # The register moves the least that brings it within 40 ps of the mean: a
+  # register stands far from the mean for its paths, and on the flat-setup
+  # run's revision B cpy_ready_seen, 53.5 ps early at FF, taken to a leaf
+  # about 5 ps from the mean, read -5.2 ps of hold on its input, which the
+  # hold repair could not mend
+  set aim [expr {$off > 0 ? 40.0 : -40.0}]
   set best ""
   set best_score inf
   foreach leaf $leaves {
@@ -445,7 +461,7 @@ foreach name [dict keys $port_registers] {
         || abs($leaf_off) > 40.0 || $sinks > 24} {
       continue
     }
-    set score [expr {abs($leaf_off) + 0.5 * $distance}]
+    set score [expr {abs($leaf_off - $aim) + 0.5 * $distance}]
     if {$score < $best_score} {
       set best_score $score
       set best [list $leaf_net $leaf_off $distance $kind $x $y]
@@ -520,7 +536,12 @@ puts "fix: [dict size $port_registers] port registers, $moved moved to another l
 # one about every 45 um, each driving the next and the
 # last the pin: the wire is cut into short pieces, each with a buffer of its
 # own. A repeater takes about 25 to 50 ps at SS, so a pin gets them only
-# where its slack (with the margin above) holds 25 ps for each. Repeaters
+# where its slack (with the margin above), and the part of it that the slew
+# at the pin costs in flat timing, hold 25 ps for each. That part is taken
+# as 0.35 ps for each ps of slew, fitted to the two misses measured: 36 ps
+# at 120 ps (above) and, on the hold-and-reset run's top A, 112 ps at
+# 312 ps (the merge's fls_tag[6]: +66.5 ps in the top's own timing, -45.8 ps
+# flat, its three repeaters skipped for want of 75 ps of slack). Repeaters
 # that do not pay are taken out again: on the input-repeater run's third
 # pass, two on bank 3's req_valid (slack +10.8 ps, 102.5 ps of slew on
 # revision B) took 95 ps, the top's timing read -48.5 ps at the pin and flat
@@ -651,7 +672,7 @@ foreach inst [$block getInsts] {
     lassign [centre [$iterm getBBox]] to_x to_y
     set length [expr {(abs($to_x - $from_x) + abs($to_y - $from_y)) / double($dbu)}]
     set count [expr {int(ceil($length / 45.0)) - 1}]
-    if {$count < 1 || $slack < 25.0 * $count} {
+    if {$count < 1 || $slack + 0.35 * $slew < 25.0 * $count} {
       continue
     }
     for {set index 1} {$index <= $count} {incr index} {

@@ -164,6 +164,17 @@ build/%/fix6/fix6.odb: build/%/fix5/fix5.odb $(FIX_SCRIPTS)
 # enable pin that the pass's placement left without an access point), and
 # its layout of record was built from the first pass, which signs off.
 zrwa_top-a.final_from = fix
+# Top B's comes from a third pass: in the flat-setup run its second pass's
+# final stage failed signoff's port skew at FF by 0.2 ps (cpy_ready_seen,
+# 53.5 ps before the mean), which the port-register step then read at SS
+# only; the third pass, reading every corner, moved the register
+zrwa_top-b.final_from = fix3
+# Merge B's comes from one physical ECO pass: built from its routed database
+# with the patch stage's 48 ps of SRAM hold margin, its timing ECO left
+# -12.7 ps of setup at SS at the queue SRAMs' addresses, three of its
+# resizes refused for their pin shapes; the pass repairs it with new cells
+# and wires (flat-setup run).
+zrwa_merge-b.final_from = fix
 final_from = $(or $(FINAL_FROM),$($(1).final_from),$(if $(filter zrwa_top,$(call level_of,$(1))),fix2,eco))
 build/%/final/final.odb: build/%/$$(call final_from,$$*)/$$(call final_from,$$*).odb flow/final.tcl
 	$(call stage_recipe,$*,final)

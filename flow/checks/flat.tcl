@@ -115,9 +115,58 @@ item "parasitics read" [expr {$spef_problems eq ""}] \
     "[llength $spef_problems] messages, first: [lindex $spef_problems 0]"}]
 
 # Constraints. The tree is built, so the SDC's port budgets count from the
-# propagated clock arrival, as in sign-off.
+# propagated clock arrival, as in sign-off. The SDC counts them from the
+# register nearest the mean clock arrival (at_mean_arrival), which in the
+# flat chip is measured over every register, the partitions' included: on
+# the flat-setup run's top A it chose a bank register (u_bank_0's
+# u_allocator.prefetch[15], the mean of all 17,037 registers 542.9 ps at
+# SS against 530.2 ps for the top's 4,224), so that every input port's
+# budget began 12.7 ps later than in the top's own signoff run, and flat
+# setup read the command inputs at -4.7 ps where signoff read +8.7 ps.
+# The specification's budgets count from the port registers, which are the
+# top's, so the check reads the SDC with the reference pin of each clock
+# that the top's own signoff run chose at this mode and corner (its timing
+# record, timing/MODE/CORNER/sta.tsv); a clock without one there fails.
 set ::clock_tree_built 1
-read_sdc [need $::env(SDC)]
+set record [need $::env(TOP_VIEWS)/timing/$mode/[string toupper $corner]/sta.tsv]
+set references [dict create]
+set file [open $record]
+foreach line [split [read $file] "\n"] {
+  set fields [split $line "\t"]
+  if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ne "set_input_delay"} {
+    continue
+  }
+  set clock [lindex $fields [expr {[lsearch -exact $fields -clock] + 1}]]
+  set at [lsearch -exact $fields -reference_pin]
+  if {$at > 0 && [regexp {^clocks:(.+)$} $clock -> clock_name]
+      && [regexp {^pins:(.+)$} [lindex $fields [expr {$at + 1}]] -> pin_name]} {
+    dict set references $clock_name $pin_name
+  }
+}
+close $file
+set file [open [need $::env(SDC)]]
+set text [read $file]
+close $file
+foreach call [lsort -unique [regexp -all -inline {\[at_mean_arrival [A-Za-z_0-9]+\]} $text]] {
+  regexp {at_mean_arrival ([A-Za-z_0-9]+)} $call -> clock_name
+  if {![dict exists $references $clock_name]} {
+    item "port budget reference $clock_name" 0 "no reference pin in $record"
+    set no_reference 1
+    continue
+  }
+  set pin_name [dict get $references $clock_name]
+  item "port budget reference $clock_name" 1 "$pin_name, as in the top's signoff run"
+  set escaped [string map {[ \\[ ] \\]} $pin_name]
+  set text [string map [list $call "\[list -clock $clock_name -reference_pin \[get_pins {$escaped}\]\]"] $text]
+}
+if {[info exists no_reference]} {
+  finish
+}
+set file [open $reports/flat.sdc w]
+puts $file "# Written by flow/checks/flat.tcl from $::env(SDC), with the reference pins of $record"
+puts -nonewline $file $text
+close $file
+read_sdc $reports/flat.sdc
 set_propagated_clock [all_clocks]
 
 # The top's SDC sees no macro, so the typical-only macros get here the same
