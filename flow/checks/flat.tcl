@@ -128,26 +128,30 @@ item "parasitics read" [expr {$spef_problems eq ""}] \
 # that the top's own signoff run chose at this mode and corner (its timing
 # record, timing/MODE/CORNER/sta.tsv); a clock without one there fails.
 set ::clock_tree_built 1
-set record [need $::env(TOP_VIEWS)/timing/$mode/[string toupper $corner]/sta.tsv]
-set references [dict create]
-set file [open $record]
-foreach line [split [read $file] "\n"] {
-  set fields [split $line "\t"]
-  if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ne "set_input_delay"} {
-    continue
-  }
-  set clock [lindex $fields [expr {[lsearch -exact $fields -clock] + 1}]]
-  set at [lsearch -exact $fields -reference_pin]
-  if {$at > 0 && [regexp {^clocks:(.+)$} $clock -> clock_name]
-      && [regexp {^pins:(.+)$} [lindex $fields [expr {$at + 1}]] -> pin_name]} {
-    dict set references $clock_name $pin_name
-  }
-}
-close $file
 set file [open [need $::env(SDC)]]
 set text [read $file]
 close $file
-foreach call [lsort -unique [regexp -all -inline {\[at_mean_arrival [A-Za-z_0-9]+\]} $text]] {
+set calls [lsort -unique [regexp -all -inline {\[at_mean_arrival [A-Za-z_0-9]+\]} $text]]
+# An SDC with the budgets resolved to numbers (the hand-off's) needs no record
+set references [dict create]
+if {[llength $calls]} {
+  set record [need $::env(TOP_VIEWS)/timing/$mode/[string toupper $corner]/sta.tsv]
+  set file [open $record]
+  foreach line [split [read $file] "\n"] {
+    set fields [split $line "\t"]
+    if {[lindex $fields 0] ne "sdc" || [lindex $fields 1] ne "set_input_delay"} {
+      continue
+    }
+    set clock [lindex $fields [expr {[lsearch -exact $fields -clock] + 1}]]
+    set at [lsearch -exact $fields -reference_pin]
+    if {$at > 0 && [regexp {^clocks:(.+)$} $clock -> clock_name]
+        && [regexp {^pins:(.+)$} [lindex $fields [expr {$at + 1}]] -> pin_name]} {
+      dict set references $clock_name $pin_name
+    }
+  }
+  close $file
+}
+foreach call $calls {
   regexp {at_mean_arrival ([A-Za-z_0-9]+)} $call -> clock_name
   if {![dict exists $references $clock_name]} {
     item "port budget reference $clock_name" 0 "no reference pin in $record"
@@ -163,7 +167,7 @@ if {[info exists no_reference]} {
   finish
 }
 set file [open $reports/flat.sdc w]
-puts $file "# Written by flow/checks/flat.tcl from $::env(SDC), with the reference pins of $record"
+puts $file "# Written by flow/checks/flat.tcl from $::env(SDC)[expr {[llength $calls] ? ", with the reference pins of $record" : ""}]"
 puts -nonewline $file $text
 close $file
 read_sdc $reports/flat.sdc
