@@ -123,9 +123,10 @@ register counts are from the response-path run's report, not read again.
 For example, a command processor register clocked at 599.6 ps at SS has
 586.7 ps from that edge to our ``cmd_data`` pins of revision A, its own
 clock-to-output included. The project's flat timing check reads the same
-SDC on the flat netlist, whose port registers include the partitions' own
-(the merge's behind ``cpy_ready``, for one), and there the reference came
-out at 644.8 ps (A) and 616.6 ps (B) at SS.
+SDC on the flat netlist with the reference pin that the top's own signoff
+run chose (in the flat chip the SDC's helper measures every register, the
+partitions' included, and chose a bank register 12.7 ps later on the
+flat-setup run's top A).
 The plan is about 550 ps for the core domain, with every sink under 600 ps
 and within 100 ps of the others (the specification, section Clock
 insertion); the flat clock check of the input-repeater run read 723.7 ps
@@ -255,16 +256,15 @@ run).
 Known misses
 ------------
 
-Every level of both revisions signs off (``SIGNOFF PASS``): the bank and
-the merges in the patch run, both tops in the input-repeater run. Two of the
-project's own checks fail on both revisions, and each stands in the
-pending list of the sign-off configuration.
+Every level of both revisions signs off (``SIGNOFF PASS``): the bank in the
+hold-and-reset run, the merges and both tops in the flat-setup run. Revision
+A passes every one of the project's own checks; on revision B one fails,
+and it stands in the pending list of the sign-off configuration.
 
 ==========================  ===============  ======
 item                        run              figure
 ==========================  ===============  ======
-flat timing                 input-repeaters  A: setup -3.6 ps at SS (``cpy_ready`` into the merge's ``cpy_data``); B: setup -14.4 ps at SS (``cmd_data`` into the command input's skid registers) and -5.8 ps into bank 3's ``head_valid``, hold -0.6 ps at FF inside bank 3; the port paths' budgets count from the flat netlist's reference (above)
-flat clock tree             input-repeaters  ``core_clk`` insertion 723.7 ps (A) and 675.8 ps (B) at SS (limit 600), skew 128.8 ps (A) at SS, 108.2 and 100.9 ps at FF (limit 100); ``axi_clk`` 640.8 and 607.0 ps
+flat clock tree             flat-setup       B: ``core_clk`` insertion 606.5 ps at SS (limit 600, 10 sinks in bank 3), skew 103.1 ps at FF (limit 100); B's partitions' clock pins stand 18 to 19 ps later than A's (A: 588.3 ps, skew 81.9 and 95.6 ps)
 ==========================  ===============  ======
 
 Building the views

@@ -655,5 +655,65 @@ clocks. The stage column says where each figure comes from.
      - clean
      - 13,597 (synthesis)
      - not measured
+   * - flat-setup
+     - ``zrwa_merge-a``
+     - from the routed clock-tree build: patch, timing ECO, final, full signoff run (SIGNOFF PASS)
+     - +8.7
+     - 0
+     - +19.1
+     - 0
+     - clean
+     - 5,253 (synthesis)
+     - 50.2% at the start
+   * - flat-setup
+     - ``zrwa_merge-b``
+     - timing ECO from the routed clock-tree build (flow)
+     - -12.7
+     - -25.0
+     - +8.7
+     - 0
+     - not run
+     - 5,253 (synthesis)
+     - 53.7% at the start
+   * - flat-setup
+     - ``zrwa_merge-b``
+     - final stage from one physical ECO pass, full signoff run (SIGNOFF PASS)
+     - +2.4
+     - 0
+     - +8.6
+     - 0
+     - clean
+     - 5,253 (synthesis)
+     - 53.7% at the start
+   * - flat-setup
+     - ``zrwa_top-a``
+     - final stage from the physical ECO pass with the new repeater rule, full signoff run (SIGNOFF PASS); flat checks pass
+     - +6.1
+     - 0
+     - +12.4
+     - 0
+     - clean
+     - 13,597 (synthesis)
+     - not measured
+   * - flat-setup
+     - ``zrwa_top-b``
+     - final stage from the second physical ECO pass, full signoff run (SIGNOFF FAIL: port skew at FF 53.5 ps)
+     - +5.0
+     - 0
+     - +13.5
+     - 0
+     - clean
+     - 13,597 (synthesis)
+     - not measured
+   * - flat-setup
+     - ``zrwa_top-b``
+     - final stage from the third physical ECO pass, full signoff run (SIGNOFF PASS); flat clock check fails
+     - +5.5
+     - 0
+     - +13.5
+     - 0
+     - clean
+     - 13,597 (synthesis)
+     - not measured
 
 Each run has a record of its own, named as the run.

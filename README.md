@@ -8,110 +8,103 @@ ASAP7 at 937.5 MHz as a top level with four identical hardened bank
 partitions and a merge partition, 30 SRAMs in all, in two revisions (B gives
 a 3.648 um strip of the south edge away).
 
-![Routed top level, revision A (hold-and-reset run)](runs/pictures/zrwa_top-a-final-hold-reset.png)
+![Routed top level, revision A (flat-setup run)](runs/pictures/zrwa_top-a-final-flat-setup.png)
 
-All five layouts of the hold-and-reset run (`runs/hold-reset.rst`) sign
-off by the machine's `signoff` command (`SIGNOFF PASS`), with clock trees
-built to the specification's clock budget: the bank's sixth build, both
-merges' third builds of the clock-tree run (`runs/clock-trees.rst`), and
-both tops built from their floorplan on them, so every level of revision
-A and of revision B passes its full signoff run. These are the layouts of
-record, and `runs/signoff.csv` holds their figures. The design as a whole
-is **not signed off**: flat timing across the hierarchy misses setup at
-SS in the functional mode (revision A -45.8 ps, from the spine's
-`granted[1]` register into the merge's `u_table.start_tag` and
-`start_zone` registers; revision B: see the open items), while every hold
-check and every other mode and corner passes. The flat clock check passes
-on A at both corners (core_clk insertion 588.3 ps at SS and 396.0 ps at
-FF, skew 82.1 and 95.7 ps; axi_clk 524.9 ps), the first time it has.
+All five layouts of record sign off by the machine's `signoff` command
+(`SIGNOFF PASS`): the bank's sixth build of the hold-and-reset run
+(`runs/hold-reset.rst`) and both merges and both tops of the flat-setup
+run (`runs/flat-setup.rst`), the merges built with the flow as it now
+stands and the tops built again from their physical ECO on the merges'
+new views. `runs/signoff.csv` holds their figures. Revision A passes
+every one of the project's own checks as well: flat timing across the
+hierarchy in both modes at SS and FF (setup +0.4 ps at SS, hold +12.4 ps
+at FF), flat clock insertion and skew (core_clk 588.3 ps at SS and
+396.1 ps at FF, skew 81.9 and 95.6 ps), the SLVT share, utilization and
+channels, and the scan shift and four-state reset simulations. Revision B
+passes flat timing (setup +2.9 ps at SS, hold +13.5 ps at FF) and every
+other own check but one: its flat clock check misses core_clk insertion
+at SS (606.5 ps, limit 600) and skew at FF (103.1 ps, limit 100), its
+partitions' clock pins standing about 18 ps later than A's (the open
+items), so revision B is **not signed off as a design**.
 
-The run's changes: the bank's patch stage gives the SRAMs' clock pins 40
-ps more hold in its repair (commit 8d3da36) and puts a buffer after each
-new delay cell whose net spans more than 60 um (d6204ec: a trial without
-it failed signoff's slew check on 54 pins); the timing ECO swaps flavours
-on every endpoint under 3 ps of hold (39f6642); the timing ECO's feed
-trim keeps its first targets (1fd66ec), so the banks' clock pins came
-within 4 ps of each other; and the partitions' five reset pins get an
-inverter of their own beside the top's reset register (b02654d), which
-took out the reset path that failed the clock-tree run's top A by 59.4
-ps. Top A's second physical ECO pass stopped in its routing check with
-DRT-1231 (a pin without an access point), and its final stage is built
-from the first pass, as `flow/flow.mk` now sets for top A (the open
-items).
+The run's changes: the physical ECO repeats a partition input where its
+slack, with the part of it that its slew costs in flat timing (0.35 ps a
+ps of slew), pays for the repeaters (the merge's `fls_tag` and `fls_zone`
+inputs, -45.8 ps flat before, are now repeated); its port-register step
+reads every corner and moves a register the least that brings it within
+40 ps of the mean (revision B's `cpy_ready_seen`, 53.5 ps early at FF,
+had failed signoff's port skew by 0.2 ps); the flat check counts the port
+budgets from the reference pin that the top's own signoff run chose (in
+the flat chip the SDC's helper picks a bank register, 12.7 ps later,
+which had read the command inputs at -4.7 ps); merge B's and top B's
+final stages come from their physical ECO passes (commit b1a6e3e).
 The RTL is frozen (commit 128d48d, six changes since, each with its reason
 in the specification's RTL freeze).
 
 ## Targets and results
 
 Figures from the full `signoff run` of each layout of record unless the row
-says otherwise: "hold-reset" names the hold-and-reset run
-(`runs/hold-reset.rst`: the bank's sixth build with the flow of commit
-39f6642, both tops from their floorplan with the flow of commit 39f6642
-and top A's final stage from its first physical ECO pass), "clock-trees"
-the clock-tree run (`runs/clock-trees.rst`), whose third builds of the
-merges (flow of commit d936109 and the commits that its record names)
-are the merges of record; their full runs were repeated in the
-hold-and-reset run with `--record`. `runs/signoff.csv` holds the figures
-of those runs. The earlier runs' records (patch, response-path,
-physical-ECO, route-repair, input-repeaters) hold the figures of the
-layouts of record before.
+says otherwise: "flat-setup" names the flat-setup run (`runs/flat-setup.rst`:
+both merges built from their routed clock-tree builds with the flow of
+commit b1a6e3e, both tops from their physical ECO with that flow, top A's
+final stage from its first pass and top B's from its third), "hold-reset"
+the hold-and-reset run (`runs/hold-reset.rst`), whose sixth build of the
+bank is the bank of record. `runs/signoff.csv` holds the figures of those
+runs. The earlier runs' records hold the figures of the layouts of record
+before.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| lookups per 1,000 cycles | at least 3,990 | 4,000 | bench `workload` (hold-reset, every level) |
-| updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full` (hold-reset) |
-| lookup latency without contention | at most 8 cycles | 8 | bench `workload` (hold-reset) |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level | hold-reset |
-| core clock at SS, setup | 0 ps | bank +2.4 (an output; +3.1 at a register), merge A +5.8, merge B +1.1, top A +6.1, top B +4.7 | hold-reset (merges: clock-trees) |
-| hold at SS and FF | 0 ps | bank +1.5 at FF, merge A +19.0, merge B +9.5, top A +12.4, top B +14.3 | hold-reset (merges: clock-trees) |
-| clock slew at TT | 60 ps | bank 44.8, merge A 25.4, merge B 33.1, top A 52.6, top B 49.6 | hold-reset (merges: clock-trees) |
-| port skew at the port registers | 53.3 ps | top A 43.2 at SS, 47.2 at FF; top B 28.4 at SS, 50.1 at FF; bank 23.8, merge A 25.2, merge B 27.7 at SS | hold-reset (merges: clock-trees) |
-| flat insertion, skew | 600 ps, 100 ps | A passes: core_clk 588.3 ps at SS and 396.0 ps at FF, skew 82.1 and 95.7 ps, axi_clk 524.9 ps; B: core_clk 606.5 ps at SS (7 sinks over), 409.8 ps at FF, skew 82.2 and 99.0 ps, axi_clk 546.9 ps | `make checks REVISION=a|b`, hold-reset |
-| flat setup and hold | 0 ps | setup -45.8 ps (A) and -43.0 ps (B) at SS in the functional mode, from `u_spine.granted[1]` into the merge's `u_table.start_tag` and `start_zone`; every other mode and corner and all hold met (hold at FF +12.4 and +13.9 ps) | `make checks REVISION=a|b`, hold-reset |
-| static IR drop | 3% per rail: 2% at the top, 1% in a partition | bank 0.63% (VSS), merge A 0.56%, merge B 0.40%, top A 1.72%, top B 1.73% | hold-reset (merges: clock-trees) |
-| power on the workload | none | bank 31.37 mW, merge A 6.55 mW, merge B 6.54 mW; chip 137.52 mW (A), 137.49 mW (B), the partitions counted with their own runs | hold-reset (merges: clock-trees) |
-| SLVT share | at most 25% of cells | 3.4% (A) and 3.5% (B) of the chip (bank 3.7%; merge 3.4% A, 4.1% B; top 2.3% A, 2.6% B) | `make checks REVISION=a|b`, hold-reset |
-| starting utilization | bank 52%, merge 50% (B 54%) | bank 51.6%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b`, hold-reset |
+| lookups per 1,000 cycles | at least 3,990 | 4,000 | bench `workload` (flat-setup; bank: hold-reset) |
+| updates per 1,000 cycles in one bank | at least 495 | 972 (500 on a nearly full bank) | bench `workload` and `near_full` (flat-setup) |
+| lookup latency without contention | at most 8 cycles | 8 | bench `workload` (flat-setup) |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level | flat-setup (bank: hold-reset) |
+| core clock at SS, setup | 0 ps | bank +2.4 (an output; +3.1 at a register), merge A +8.7, merge B +2.4, top A +6.1, top B +5.5 | flat-setup (bank: hold-reset) |
+| hold at SS and FF | 0 ps | bank +1.5 at FF, merge A +19.1, merge B +8.6, top A +12.4, top B +13.5 | flat-setup (bank: hold-reset) |
+| clock slew at TT | 60 ps | bank 44.8, merge A 25.2, merge B 33.0, top A 52.6, top B 49.6 | flat-setup (bank: hold-reset) |
+| port skew at the port registers | 53.3 ps | top A 43.1 at SS, 47.3 at FF; top B 28.9 at SS, 44.9 at FF; bank 23.8, merge A 24.8, merge B 28.0 at SS | flat-setup (bank: hold-reset) |
+| flat insertion, skew | 600 ps, 100 ps | A passes: core_clk 588.3 ps at SS and 396.1 ps at FF, skew 81.9 and 95.6 ps, axi_clk 524.9 ps; B: core_clk 606.5 ps at SS (10 sinks over), 414.0 ps at FF, skew 82.5 ps at SS and 103.1 ps at FF, axi_clk 546.8 ps | `make checks REVISION=a|b`, flat-setup |
+| flat setup and hold | 0 ps | pass on both: setup +0.4 ps (A) and +2.9 ps (B) at SS in the functional mode, hold +12.4 and +13.5 ps at FF, every mode and corner | `make checks REVISION=a|b` (A: `make check-flat-timing`), flat-setup |
+| static IR drop | 3% per rail: 2% at the top, 1% in a partition | bank 0.63% (VSS), merge A 0.56%, merge B 0.40%, top A 1.72%, top B 1.73% | flat-setup (bank: hold-reset) |
+| power on the workload | none | bank 31.37 mW, merge A 6.55 mW, merge B 6.54 mW; chip 137.52 mW (A), 137.49 mW (B), the partitions counted with their own runs | flat-setup (bank: hold-reset) |
+| SLVT share | at most 25% of cells | 3.4% (A) and 3.5% (B) of the chip (bank 3.7%; merge 3.3% A, 4.0% B; top 2.3% A, 2.5% B) | `make checks REVISION=a|b`, flat-setup |
+| starting utilization | bank 52%, merge 50% (B 54%) | bank 51.6%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b`, flat-setup |
 | outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,936.7, 4,811.9 (B 4,491.1), 119,791 | patch |
-| DRC, LVS, equivalence | clean | clean at every level (router violations 0 on both tops; DRC 0 in the deck's 242 sampled windows of 1,210 on each top, which signoff draws) | hold-reset (merges: clock-trees) |
-| full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B, top A, top B | hold-reset (merges: clock-trees) |
-| kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins` (hold-reset) and `make check-kept-pins-faults` (input-repeaters) |
+| DRC, LVS, equivalence | clean | clean at every level (router violations 0 on both tops; DRC 0 in the deck's sampled windows on each top, which signoff draws) | flat-setup (bank: hold-reset) |
+| full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B, top A, top B | flat-setup (bank: hold-reset) |
+| kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order; fails as it should on a moved pin and a swapped south pair | `make check-kept-pins` (flat-setup) and `make check-kept-pins-faults` (input-repeaters) |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause, and the
-hold-and-reset record gives the paths:
+flat-setup record gives the paths:
 
-- `flat_timing`: setup at SS in the functional mode, -45.8 ps on
-  revision A and -43.0 ps on B, in both from the spine's `granted[1]`
-  register through the top into the merge's `u_table.start_tag` and
-  `start_zone` registers. The top's last gate before the merge's pin
-  gives it 254.7 ps of slew, and the hold delay cell right behind the pin
-  inside the merge takes 239.8 ps with it; the top's signoff run, which
-  reads the merge as its timing view, meets the path, and the physical
-  ECO repeats only partition inputs whose slack is short in the top's own
-  timing. Every hold check, and every other mode and corner, passes on
-  both revisions. Next: repeat such inputs by their slew alone, or judge
-  them on the partition's own netlist.
 - `clock_tree`: revision B's core_clk insertion at SS is 606.5 ps (limit
-  600; 7 of 17,037 sinks over, inside bank 3), its banks' pins standing
-  about 18 ps later than A's; skew (82.2 ps at SS, 99.0 ps at FF) and FF
-  insertion pass. Revision A passes at both corners (588.3 ps, skew 82.1
-  and 95.7 ps). Three earlier, different attempts missed this target
-  (the stock tree, 1,029.5 ps; the input-repeater run, 723.7 ps; the
-  clock-tree run, 710.2 ps), each with its cause in its record; this run
-  is the fourth, and B's best figure is the one above.
+  600; 10 of 17,037 sinks over, inside bank 3) and its skew at FF 103.1 ps
+  (limit 100); skew at SS and FF insertion pass. B's partitions' clock
+  pins stand 18 to 19 ps later than A's: the feed trim aims every feed at
+  the latest one's first reading (on B a register branch at 548.0 ps,
+  against 530.1 ps on A), and B's trunk is later, one of its nets
+  (`clknet_trunk_1`) carrying 27.3 fF of wire against 20.6 fF on A on the
+  same route shape, routed with default spacing. Revision A passes at both
+  corners. Four earlier, different attempts missed this target (the stock
+  tree, 1,029.5 ps; the input-repeater run, 723.7 ps; the clock-tree run,
+  710.2 ps; the hold-and-reset run, B at 606.5 ps), each with its cause in
+  its record. Next: a wider spacing rule on the trunk, and targets that a
+  late register branch does not set alone.
+- Top B's physical ECO passes before its third measured port registers at
+  SS alone; a build from this checkout measures every corner in every
+  pass, so it may move `cpy_ready_seen` in its first pass and not its
+  third. That build has not been run. Merge B's and top B's final stages
+  come from their physical ECO passes (`flow/flow.mk`).
 - Top A's second physical ECO pass stopped in its routing check with
-  DRT-1231 (the scan enable pin of `u_order_queue.g_entry[8].data[16]`
-  without an access point after the pass moved cells), so its final stage
-  was built from the first pass, and `flow/flow.mk` now builds top A's
-  final stage from the first pass (`zrwa_top-a.final_from`). The routing
-  check has no answer to DRT-1231 yet (the closing guide's, to destroy
-  the nets' wires and route again, was not tried).
-- The merges of record are the clock-tree run's third builds, made before
-  the patch stage's SRAM margin (commit 8d3da36), its delay-cell buffers
-  (d6204ec) and the timing ECO's hold margin (39f6642): a build from this
-  checkout makes them anew with those, and that build has not been run.
+  DRT-1231 in the hold-and-reset run, so top A's final stage is built
+  from its first pass (`zrwa_top-a.final_from`); the routing check has no
+  answer to DRT-1231 yet (the closing guide's, to destroy the nets' wires
+  and route again, was not tried).
+- The tops' timing ECO databases are the hold-and-reset run's, built on
+  the merges' earlier views; make held them in this run, and a build from
+  the checkout makes them anew on the new views.
 - No `make signoff` has run from a clean checkout end to end: the levels
   took about 1.5 hours (the bank from its patch stage) and 4 hours (the
   tops from their floorplan, side by side) here, with signoff about 50
@@ -124,7 +117,7 @@ hold-and-reset record gives the paths:
 
 The scan shift simulation passes through every chain of all three levels
 of both revisions on the layouts of record, and the four-state reset
-simulation passes on the RTL (hold-and-reset record). Mutant survivors that
+simulation passes (flat-setup record). Mutant survivors that
 still want a test, and those that no port test reaches, are listed in
 `tb/README.rst`. `tb/pending` is empty.
 
@@ -215,8 +208,10 @@ changed nets routed again with every other routed net held
 (`flow/fix_route.sh`, `flow/hold_wires.py`), and last the detailed
 router's own check and repair of the whole database, which reroutes only
 the nets at its markers (`flow/fix_clean.tcl`; it applies the spacing
-rules that the router does not apply against held wires). The partitions'
-final databases come from the timing ECO (`eco`).
+rules that the router does not apply against held wires). The bank's and
+merge A's final databases come from the timing ECO (`eco`), merge B's and
+top A's from the first physical ECO pass and top B's from its third
+(`flow/flow.mk`, `final_from`).
 
 A full signoff run with `--record` (`make signoff SIGNOFF_ARGS=--record`)
 writes its main figures into `runs/signoff.csv`, which signoff's `record`
