@@ -121,7 +121,7 @@ Second review
    * - S5
      - A FLUSH_DONE could leave before the accept response of its own FLUSH when an older command was slow.
      - serious
-     - A FLUSH_DONE waits while any FLUSH of its zone is still in the command order queue.
+     - A FLUSH_DONE waits while a FLUSH with its zone and tag is still in the command order queue.
      - bench ``flush``
    * - S6
      - Near a full bank each released slot went back to the bitmap and was found again only one sweep later, so updates ran at about 8 in 128 cycles.

@@ -262,9 +262,10 @@ With ``rsp_ready`` held high, a FLUSH_DONE is first sampled at most
 are the command responses that it and those *d* FLUSH_DONEs wait for (one
 each, as above), and any wait for the accept response of its own FLUSH.
 Here *k* is the number of cleanups of its bank that run before its own, and
-*d* the number of FLUSH_DONEs that leave before it. *d* is at most 7, and so
-is *k* as long as no completion of another flush in the same bank is taken
-after its own. The bound holds while no other FLUSH with the same zone and
+*d* the number of FLUSH_DONEs that leave before it. *k* is at most 7 as
+long as no completion of another flush in the same bank is taken after its
+own, and *d* is at most 7 plus the number of completions taken after its
+own. The bound holds while no other FLUSH with the same zone and
 tag is sent. Without other traffic the figures are much lower:
 
 .. list-table:: Completion to FLUSH_DONE, ``rsp_ready`` high, no other traffic
