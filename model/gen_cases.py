@@ -61,6 +61,7 @@ RESET_TOGETHER = 8
 # Marks
 MARK_LOOKUP_WINDOW = 0
 MARK_UPDATE_WINDOW = 2
+MARK_UPDATE_FIGURE = 3
 MARK_LATENCY_FIGURE = 4
 MARK_FLUSH_DEADLINE = 6
 MARK_FLUSH_CONTROL = 8
@@ -912,12 +913,13 @@ def case_full_bank():
         s.update(zone_of(0, key >> 6), key & 63, wtag=1)
     s.quiesce(idle=64)
 
-    # rewrites in place at full rate, counted in two windows of 1,000 cycles
-    s.mark(MARK_UPDATE_WINDOW, bank=0, length=2000, delay=200)
+    # rewrites in place at full rate, counted over 2,000 cycles
+    s.mark(MARK_UPDATE_WINDOW, bank=0, length=2000, delay=200, index=0)
     for _ in range(2500):
         key = s.rng.randrange(8192)
         s.update(zone_of(0, key >> 6), key & 63)
     s.quiesce(idle=64)
+    s.mark(MARK_UPDATE_FIGURE)
     read_back(s, range(8192), 0)
 
     # rewrites with no free slot
@@ -959,31 +961,39 @@ def case_near_full():
     s.mode()
     bank = 3
     # 8,184 staged sectors in bank 3, 8 slots free
-    s.fill(bank, 0, 8184, wtag=1)
+    staged = 8184
+    s.fill(bank, 0, staged, wtag=1)
     s.quiesce(idle=64)
 
-    # rewrites at full rate: the free queue feeds the prefetch queue
-    s.mark(MARK_UPDATE_WINDOW, bank=bank, length=2000, delay=200)
-    for number in range(2600):
-        key = (number * 37) % 8184
-        s.update(zone_of(bank, key >> 6), key & 63)
-    s.quiesce()
-    read_back(s, range(8184), bank)
+    # rewrites of random staged sectors at full rate, 8 free slots down to 1
+    for free in range(8, 0, -1):
+        if free < 8:
+            # one more staged sector, one free slot fewer
+            s.update(zone_of(bank, staged >> 6), staged & 63, wtag=2)
+            staged += 1
+        # 2,400 rewrites cover the window even at one UPDATE a cycle
+        s.mark(MARK_UPDATE_WINDOW, bank=bank, length=2000, delay=200, index=free)
+        for _ in range(2400):
+            key = s.rng.randrange(staged)
+            s.update(zone_of(bank, key >> 6), key & 63)
+        s.quiesce()
+    s.mark(MARK_UPDATE_FIGURE)
+    read_back(s, range(staged), bank)
 
-    # lookups and rewrites together near full, with random timing
+    # lookups and rewrites together with one free slot, with random timing
     s.mode(cmd_idle=10, rsp_low=20)
     for number in range(1200):
-        key = s.rng.randint(0, 8183)
+        key = s.rng.randrange(staged)
         if s.rng.random() < 0.5:
             s.update(zone_of(bank, key >> 6), key & 63)
         else:
-            others = [s.rng.randint(0, 8183) for _ in range(3)]
+            others = [s.rng.randrange(staged) for _ in range(3)]
             s.lookup([(zone_of(bank, k >> 6), k & 63) for k in [key] + others])
     s.check_registers()
 
     # a flush near full, then the last free slots
     s.flush(zone_of(bank, 126), release=RELEASE_AT_ONCE)
-    s.fill(bank, 8184, 8, wtag=2)
+    s.fill(bank, staged, 8192 - staged, wtag=2)
     s.quiesce()
     for sector in range(64):
         s.update(zone_of(bank, 126), sector)

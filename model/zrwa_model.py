@@ -38,7 +38,7 @@ INFLIGHT_DEPTH = 24
 ENTRY_ZERO = 0      # all-zero entry
 ENTRY_REF = 1       # valid, write tag, slot of UPDATE number ref
 ENTRY_EITHER = 2    # ENTRY_REF or zero (LOOKUP of a zone in cleanup)
-ENTRY_NEW = 3       # valid, write tag, a slot that no staged sector holds
+ENTRY_NEW = 3       # valid, write tag, a slot that no other staged sector holds
 
 # Register offsets
 REG_ID = 0x000

@@ -15,6 +15,9 @@ module zrwa_tb;
   localparam int ITEM_BAD_COMPLETION = 2;
   localparam int ITEM_DRAIN = 3;
 
+  // Mark that prints the slowest UPDATE window
+  localparam logic [3:0] MARK_UPDATE_FIGURE = 4'd3;
+
   typedef struct packed {
     logic [1:0]   what;
     logic [15:0]  index;
@@ -216,7 +219,10 @@ module zrwa_tb;
   int update_window_start;
   int update_window_end;
   int update_window_bank;
-  int update_counts[$];
+  int update_window_free;
+  int update_accepts[$];
+  int update_slowest;
+  int update_slowest_free;
   int latency_worst;
   int latency_measured;
   int reset_open_worst;
@@ -234,6 +240,7 @@ module zrwa_tb;
   int either_zero;
   int either_entry;
   int in_place;
+  int in_place_free;
   int core_resets;
   int axi_resets;
 
@@ -347,8 +354,8 @@ module zrwa_tb;
              test_name, cycle, command_count, rsp_transfers, cpy_transfers, fcmp_transfers, axi_finished);
     $display("worst wait for cmd_ready after a core reset %0d cycles, for an AXI request after an AXI reset %0d edges",
              reset_open_worst, axi_reopen_worst);
-    $display("%0d core resets, %0d AXI resets, %0d AXI requests cut by a reset, %0d UPDATEs in place",
-             core_resets, axi_resets, axi_aborted, in_place);
+    $display("%0d core resets, %0d AXI resets, %0d AXI requests cut by a reset, %0d UPDATEs in place (%0d with free slots)",
+             core_resets, axi_resets, axi_aborted, in_place + in_place_free, in_place_free);
     $display("LOOKUPs of zones in cleanup: %0d lanes found the entry, %0d found the word cleared", either_entry,
              either_zero);
     if (timing_length > 0) begin
@@ -576,8 +583,12 @@ module zrwa_tb;
         end
       end
       default: begin
+        // A rewrite of a staged sector may be served in place while its
+        // bank still has free slots, so its own present slot is allowed.
         if (!got[15] || got[14:13] != wtag) begin
           fail($sformatf("%s: entry %04h, expected valid with write tag %0d", where, got, wtag));
+        end else if (item.kind == zrwa_pkg::KIND_UPDATE && owner[slot_key(zone[1:0], got[12:0])] == key) begin
+          in_place_free = in_place_free + 1;
         end else if (owner[slot_key(zone[1:0], got[12:0])] >= 0) begin
           fail($sformatf("%s: new slot %0d of bank %0d is still held by zone %0d sector %0d", where, got[12:0],
                          zone[1:0], owner[slot_key(zone[1:0], got[12:0])] >> 6,
@@ -905,7 +916,7 @@ module zrwa_tb;
     end
     if (item.kind == zrwa_pkg::KIND_UPDATE && update_window_bank == int'(item.data[7:6]) && cycle >= update_window_start
         && cycle < update_window_end) begin
-      update_counts[(cycle - update_window_start) / 1000] += 1;
+      update_accepts[cycle - update_window_start] += 1;
     end
     if (item.kind == zrwa_pkg::KIND_FLUSH && item.status == zrwa_pkg::STATUS_OK
         && flushes.exists(int'(item.index))) begin
@@ -1379,10 +1390,22 @@ module zrwa_tb;
       end
       MARK_UPDATE_WINDOW: begin
         update_window_bank = int'(record[241:240]);
+        update_window_free = int'(record[239:224]);
         update_window_start = cycle + int'(record[207:192]);
         update_window_end = update_window_start + int'(record[223:208]);
-        update_counts.delete();
-        repeat (int'(record[223:208]) / 1000) update_counts.push_back(0);
+        update_accepts.delete();
+        repeat (int'(record[223:208])) update_accepts.push_back(0);
+      end
+      MARK_UPDATE_FIGURE: begin
+        if (update_slowest_free < 0) begin
+          fail("no UPDATE window measured before the figure");
+        end else begin
+          $display("FIGURE %s_updates_per_kcycle %0d", test_name, update_slowest);
+          if (update_slowest < 495) begin
+            fail($sformatf("bank accepted %0d UPDATEs in its slowest 1,000 cycles (free slots %0d), expected at least 495",
+                           update_slowest, update_slowest_free));
+          end
+        end
       end
       MARK_FLUSH_DEADLINE: begin
         deadline_flush[int'(record[239:224]) + int'(record[223:208])] = int'(record[239:224]);
@@ -1415,18 +1438,34 @@ module zrwa_tb;
       $display("FIGURE lookups_per_kcycle %0d", lookup_lanes * 1000 / (lookup_window_end - lookup_window_start));
       lookup_window_end = 0;
     end
-    // updates of one bank: the workload's mean rate, else its slowest 1,000 cycles
+    // updates of one bank: the workload's mean rate, else the slowest 1,000 cycles
     if (update_window_end > 0) begin
       int rate;
+      int window;
       while (!(cycle >= update_window_end || stream.size() == 0)) @(posedge core_clk);
       if (test_name == "workload") begin
-        rate = update_counts.sum() * 1000 / (update_window_end - update_window_start);
+        rate = update_accepts.sum() * 1000 / (update_window_end - update_window_start);
         $display("FIGURE bank_updates_per_kcycle %0d", rate);
       end else begin
-        rate = update_counts.min()[0];
-        $display("FIGURE %s_updates_per_kcycle %0d", test_name, rate);
-        if (rate < 495) begin
-          fail($sformatf("bank accepted %0d UPDATEs in its slowest 1,000 cycles, expected at least 495", rate));
+        if (cycle < update_window_end) begin
+          fail($sformatf("UPDATE stream ended %0d cycles before the end of its window", update_window_end - cycle));
+        end
+        window = 0;
+        for (int position = 0; position < 1000; position++) begin
+          window = window + update_accepts[position];
+        end
+        rate = window;
+        for (int position = 1000; position < update_accepts.size(); position++) begin
+          window = window + update_accepts[position] - update_accepts[position - 1000];
+          if (window < rate) begin
+            rate = window;
+          end
+        end
+        $display("bank %0d, free slots %0d: %0d UPDATEs in the slowest 1,000 cycles", update_window_bank,
+                 update_window_free, rate);
+        if (update_slowest_free < 0 || rate < update_slowest) begin
+          update_slowest = rate;
+          update_slowest_free = update_window_free;
         end
       end
       update_window_end = 0;
@@ -1572,6 +1611,9 @@ module zrwa_tb;
     update_window_start = 0;
     update_window_end = 0;
     update_window_bank = -1;
+    update_window_free = 0;
+    update_slowest = 0;
+    update_slowest_free = -1;
     latency_worst = 0;
     latency_measured = 0;
     reset_open_worst = 0;
@@ -1586,6 +1628,7 @@ module zrwa_tb;
     either_zero = 0;
     either_entry = 0;
     in_place = 0;
+    in_place_free = 0;
     core_resets = 0;
     axi_resets = 0;
     last_transfers = 0;
