@@ -235,7 +235,7 @@ A bank serves 128 open zones (``zone[8:2]``) with these memories:
      - word address ``{zone[8:2], sector[5:3]}``, macro ``zone[8:7]``, eight entries a word, entry ``sector[2:0]`` in bits 16 *e* + 15 : 16 *e*
    * - sector-valid bitmap
      - 1 x 128x64, 1R1W
-     - row ``zone[8:2]``, bit ``sector``, written with the bit mask; read by cleanup
+     - row ``zone[8:2]``, bit ``sector``, written with the bit mask; read by the cleanup and by an UPDATE that finds the prefetch queue empty
    * - bitmap copy for the merge walk
      - 1 x 128x64, 1R1W
      - same content, read by the walk
@@ -259,18 +259,35 @@ last result of the request is marked.
 
 *UPDATE.* A zone that is flushing gets BUSY. Otherwise the update takes a
 slot from the prefetch queue, enters the in-flight table and is answered in
-the same cycle. It waits while the in-flight table is full, or while the
-prefetch queue is empty and the free count is not zero. With a free count of
-zero it waits until the in-flight table and the release path are empty, and
-then checks the free count again. If it is still zero, every slot is named
-by a table entry, so every sector of the bank is staged, and the update is
-served in place. It reads its table word, with a lookup's place in the table
-port priority, and in the next cycle writes the word back with its own
-sector's write tag replaced, keeping that sector's slot and every other
-sector. It is answered with the sector's present slot and its own write tag.
-An in-place update takes no in-flight entry and holds back no later request,
-so back-to-back rewrites in a full bank take two table-port cycles each, one
-update every two cycles. A slot that reaches the prefetch queue while the
+the same cycle. It waits while the in-flight table is full.
+
+A rewrite can find the prefetch queue empty while the bank still has free
+slots, because released slots take several cycles to come back (see
+*Allocator*). With the prefetch queue empty, the update reads
+its zone's row of the sector-valid bitmap, unless the cleanup reads the
+bitmap in that cycle. If in the next cycle the sector's bit is set and no
+in-flight entry names the sector, the sector is staged in the table and the
+update is served in place, even if a slot has reached the prefetch queue
+meanwhile. The check holds because only the update at the head inserts
+in-flight entries, a drain sets a sector's bit while its entry still names
+the sector, and only the cleanup of a flushing zone clears bits. An update
+whose bit is clear waits for a slot and reads the bitmap no more.
+
+With a free count of zero the update also waits until the in-flight table
+and the release path are empty, and then checks the free count again. If it
+is still zero, every slot is named by a table entry, so every sector of the
+bank is staged, and the update is served in place.
+
+An update served in place reads its table word, with a lookup's place in
+the table port priority, and in the next cycle writes the word back with
+its own sector's write tag replaced, keeping that sector's slot and every
+other sector. It is answered with the sector's present slot and its own
+write tag. It takes no in-flight entry and holds back no later request. A
+rewrite takes two table-port cycles on either path, so back-to-back
+rewrites run at one update every two cycles at every free count, a full
+bank included. An update of an unstaged sector that probed the bitmap asks
+for one table read that it does not use, since the bit decides only whether
+the read is taken. A slot that reaches the prefetch queue while such an
 update waits sends it down the normal path.
 
 *FLUSH.* A zone that is flushing gets BUSY. Otherwise the bank marks the zone
@@ -292,7 +309,11 @@ reads the next row of the slot bitmap, takes its lowest free bit and sets it
 with a masked write as the slot enters the prefetch queue, so a slot is
 marked allocated before anyone can receive it. The bank counts its free slots:
 the count falls when an update takes a slot and rises when a slot enters the
-free queue.
+free queue. A slot that a drain releases reaches the prefetch queue
+in the third cycle after the drain's write cycle (release word, free-queue
+head, prefetch queue), five cycles after its UPDATE when the drain follows
+at once. With one free slot, rewrites that all took new slots would run at
+one every five cycles, so most of them are served in place (see *UPDATE*).
 
 *Drain.* The drain retires the oldest in-flight entry with a read cycle and a
 write cycle on the table port. In the read cycle it compares the oldest

@@ -251,9 +251,13 @@ module zrwa_bank
   logic       lookup_request;
   logic [9:0] lookup_key;
   logic       lookup_grant;
-  logic [6:0] cleanup_zone;
-  logic       cleanup_zone_flushing;
-  logic       cleanup_finish;
+  logic [6:0]  cleanup_zone;
+  logic        cleanup_zone_flushing;
+  logic        cleanup_finish;
+  logic        cleanup_row_read;
+  logic        probe_request;
+  logic [6:0]  probe_zone;
+  logic [63:0] valid_row_data;
 
   zrwa_bank_control u_control (
     .clk             (core_clk),
@@ -285,6 +289,10 @@ module zrwa_bank
     .free_zero       (free_zero),
     .release_empty   (release_empty),
     .write_half      (drain_write | cleanup_write),
+    .probe_request   (probe_request),
+    .probe_zone      (probe_zone),
+    .probe_block     (cleanup_row_read),
+    .probe_row       (valid_row_data),
     .in_place_load   (in_place_load),
     .in_place_write  (in_place_write),
     .lookup_request  (lookup_request),
@@ -368,8 +376,6 @@ module zrwa_bank
   logic        cleanup_request;
   logic [9:0]  cleanup_key;
   logic        cleanup_grant;
-  logic        cleanup_row_read;
-  logic [63:0] cleanup_row_data;
 
   zrwa_bank_cleanup u_cleanup (
     .clk           (core_clk),
@@ -384,7 +390,7 @@ module zrwa_bank
     .zone          (cleanup_zone),
     .zone_flushing (cleanup_zone_flushing),
     .row_read      (cleanup_row_read),
-    .row_data      (cleanup_row_data),
+    .row_data      (valid_row_data),
     .table_request (cleanup_request),
     .table_key     (cleanup_key),
     .table_grant   (cleanup_grant),
@@ -494,11 +500,12 @@ module zrwa_bank
     valid_wmask = drain_bitmap_write ? drain_bitmap_mask : '1;
   end
 
+  // Its read port serves the cleanup first, then the update probe
   zrwa_rf_128x64 u_valid_bitmap (
     .clk       (core_clk),
-    .ren_in    (cleanup_row_read),
-    .raddr_in  (cleanup_zone),
-    .rdata_out (cleanup_row_data),
+    .ren_in    (cleanup_row_read | probe_request),
+    .raddr_in  (cleanup_row_read ? cleanup_zone : probe_zone),
+    .rdata_out (valid_row_data),
     .wen_in    (valid_wen),
     .waddr_in  (valid_waddr),
     .wdata_in  (valid_wdata),

@@ -3,9 +3,10 @@
 // The request at the head of the queue is served in order, and every result
 // reaches the result register two edges after its request is taken. A LOOKUP
 // takes one table read for each word that its lanes name, and its lanes search
-// the in-flight table in the read cycle. An UPDATE takes a prefetched slot, or
-// with no free slot at all reads its own word and writes it back in the next
-// cycle with its new write tag, and a FLUSH marks its zone and starts the
+// the in-flight table in the read cycle. An UPDATE takes a prefetched slot.
+// With the prefetch queue empty, a rewrite of a staged sector, or any UPDATE
+// of a bank with no free slot, reads its own word and writes it back in the
+// next cycle with its new write tag. A FLUSH marks its zone and starts the
 // merge.
 module zrwa_bank_control
   import zrwa_pkg::*;
@@ -45,6 +46,12 @@ module zrwa_bank_control
   input  logic              free_zero,
   input  logic              release_empty,
   input  logic              write_half,
+
+  // Sector-valid bitmap read, shared with the cleanup
+  output logic              probe_request,
+  output logic [6:0]        probe_zone,
+  input  logic              probe_block,
+  input  logic [63:0]       probe_row,
 
   // Table port
   output logic              in_place_load,
@@ -94,6 +101,10 @@ module zrwa_bank_control
   logic             update_in_place;
   logic             in_place_ready;
   logic             in_place_armed;
+  logic             in_place_request;
+  logic             probe_armed;
+  logic             probe_unstaged;
+  logic             staged;
   logic             flush_busy;
   logic             flush_ok;
   logic             taken;
@@ -158,7 +169,7 @@ module zrwa_bank_control
   assign zone_flushing = flushing[lane_zone[0]];
 
   assign update_busy = is_update & zone_flushing;
-  assign update_accept = is_update & ~zone_flushing & prefetch_valid & ~inflight_full;
+  assign update_accept = is_update & ~zone_flushing & prefetch_valid & ~inflight_full & ~probe_armed;
   // With no free slot anywhere, every slot is named by the table. The check is
   // registered to keep the flushing flag and the counts off the table port
   // request. Only this update could fill the in-flight table meanwhile, and
@@ -169,13 +180,26 @@ module zrwa_bank_control
                         & inflight_empty
                         & release_empty
                         & ~write_half;
-  assign update_in_place = is_update & in_place_armed & ~prefetch_valid;
+
+  // With the prefetch queue empty the head UPDATE reads its zone's row of the
+  // sector-valid bitmap. Its sector is then staged in the table if its bit is
+  // set and no in-flight entry names it, because only this head can insert an
+  // entry and only a cleanup of a flushing zone clears a bit. The bit goes to
+  // the in-place decision in the next cycle, but not to the table port
+  // request, so an unstaged sector asks for one table read that it does not
+  // use and then waits for a slot without probing again.
+  assign probe_request = active & is_update & ~prefetch_valid & ~probe_unstaged;
+  assign probe_zone = lane_zone[0];
+  assign staged = probe_row[lane_sector[0]];
+
+  assign in_place_request = is_update & ((in_place_armed & ~prefetch_valid) | probe_armed);
+  assign update_in_place = is_update & ((in_place_armed & ~prefetch_valid) | (probe_armed & staged));
   assign flush_busy = is_flush & zone_flushing;
   // A FLUSH starts only with the flush-start register empty, so fls_ready
   // reaches no more than that register
   assign flush_ok = is_flush & ~zone_flushing & ~fls_valid;
 
-  assign lookup_request = active & (is_lookup | update_in_place);
+  assign lookup_request = active & (is_lookup | in_place_request);
   assign lookup_key = is_lookup ? word_key : lane_key[0];
 
   assign taken = active
@@ -197,9 +221,17 @@ module zrwa_bank_control
     if (!rst_n) begin
       served <= '0;
       in_place_armed <= 1'b0;
+      probe_armed <= 1'b0;
+      probe_unstaged <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
       in_place_armed <= active & in_place_ready & ~pop;
+      probe_armed <= probe_request & ~probe_block & ~zone_flushing & ~lane_hit[0] & ~pop;
+      if (pop) begin
+        probe_unstaged <= 1'b0;
+      end else if (probe_armed && !staged) begin
+        probe_unstaged <= 1'b1;
+      end
       if (pop) begin
         served <= '0;
       end else if (taken) begin
