@@ -104,11 +104,13 @@ The model leaves out the other three banks, the round-robin of flush
 starts and the interleaving of walks between banks, the lanes of a LOOKUP
 (one sector per LOOKUP), write tags, error responses, resets and the AXI
 slave. Every bank step is atomic, so the cycle timing of the bank is left
-to the pipeline model. An in-place UPDATE is one step, taken only when the
-free count is zero and the in-flight table is empty. It rewrites its table
-entry at once and enters no in-flight entry. Because the model has no write
-tags, the rewritten entry is the one already stored, and the step checks
-that the sector is staged. A run with two commands outstanding at the top
+to the pipeline model. Of the two in-place paths, the message model has only
+the one taken with a free count of zero and an empty in-flight table. It is
+one step, which rewrites the table entry at once and enters no in-flight
+entry. Because the model has no write tags, the rewritten entry is the one
+already stored, and the step checks that the sector is staged. The path
+through the bitmap probe depends on cycle timing and is checked in the
+pipeline model only. A run with two commands outstanding at the top
 explored 6,328,394 states without error, but it took 329 s, so ``make
 model`` runs the smaller size.
 
@@ -131,11 +133,32 @@ complete one owed flush a cycle. The model contains:
   queue, the free queue with its direct path to the prefetch queue and its
   path back into the slot bitmap, and the free count
 * the UPDATE with its stalls and the BUSY answer for a flushing zone, and
-  the in-place UPDATE when the free count is zero, with its table read and,
-  in the next cycle, its write of the same word
+  both in-place paths, each with its table read and, in the next cycle, its
+  write of the same word: with a free count of zero once the in-flight table
+  and the release path are empty, and on an armed probe of the sector-valid
+  bitmap
 * the walk (bitmap copy row, then the table word through the table port),
   and the cleanup (sector-valid row, word read, zero write with release,
   bitmap clear)
+
+The probe follows the bank's RTL. While the prefetch queue is empty, the
+UPDATE at the head reads its zone's row of the sector-valid bitmap, unless
+the cleanup reads a row in that cycle. The probe is armed for the next
+cycle if the zone is not flushing, lane 0's search finds no in-flight entry
+of the sector, and the UPDATE is not popped. In the armed cycle the UPDATE
+asks for the table port with a lookup's priority and may not take a
+prefetched slot, even one that has just arrived. If the sector's bit was
+set, the grant serves it in place. If it was clear, a grant in that cycle
+goes unused, and the UPDATE stops probing from the armed cycle on until it
+is popped, so a clear bit wastes at most one grant. The probe reads the
+model's own sector-valid bitmap, which the drain write sets and the end of
+the cleanup clears, and a read in the cycle of a write returns the old row,
+as the macro does. For example, take a rewrite of zone 0 sector 0 at the
+head with the prefetch queue empty while an earlier UPDATE of that sector
+is being drained. The probe is not armed up to and including the drain's
+write cycle, because the entry is still in flight. The probe in the next
+cycle sees the bit set, and the rewrite is answered in place with the slot
+that the drain has just written.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -182,8 +205,11 @@ these as well:
 * The wait counter of a requester that waits never goes past the limit
   plus 8 (32 + 8 = 40 cycles in the design). At this size the worst wait
   is 5 cycles: a run with a bound of 4 fails and one with 5 passes.
-* The in-place UPDATE finds its sector staged, and the walk row and word
-  match the staged sectors.
+* An in-place UPDATE, on either path, finds its sector staged and is
+  answered with the sector's newest slot. The walk row and word match the
+  staged sectors.
+* Outside a flush, a sector's bit in the sector-valid bitmap is set exactly
+  when its table entry is valid, which is what the probe relies on.
 * Deadlock. A second rule, enabled in every state that is not idle, runs
   cycles with no new request and with the flash path answering at once,
   and fails unless the bank is idle within 40 cycles. The worst case at
@@ -196,14 +222,17 @@ directly), FLUSH_DONE (the flush ends at cleanup done), early and
 duplicate completions (they are in the message model), multi-word zones,
 resets and the memory clear after reset. It also takes a FLUSH in the cycle
 in which it reaches the head, while the bank waits until its flush-start
-register is empty, so the bank's FLUSH can only come later than the model's. Before the cut to three sectors,
-a configuration with four sectors, two in-flight entries and one prefetch
-slot explored 9,141,411 states without error in 718 s.
+register is empty, so the bank's FLUSH can only come later than the model's.
+The cleanup takes its request and reads the sector-valid row in one cycle,
+where the bank takes two, and the probe gives way in that cycle. The model
+has three sectors because a configuration with four sectors, two in-flight
+entries, one prefetch slot and no probe already took 718 s (9,141,411
+states without error).
 
 Results
 -------
 
-.. list-table:: Last run of ``make model`` (two threads)
+.. list-table:: ``make model`` with the probe in the pipeline model (two threads, rumur v2025.02.02)
    :header-rows: 1
 
    * - model
@@ -214,71 +243,113 @@ Results
    * - message model
      - 645,366
      - 3,921,221
-     - 25 s
+     - 24 s
      - no error
    * - bank pipeline model
-     - 581,068
-     - 6,043,101
-     - 35 s
+     - 843,898
+     - 8,733,915
+     - 51 s
      - no error
 
-The two runs took 69 s in all and at most 170 MB of memory, most of it for
-compiling the generated C.
+The target took 85 s in all, compiles included, and at most 170 MB of
+memory, most of it for compiling the generated C.
 
 Each model has been seen to fail on deliberately broken copies, which were
-kept only in a build folder. The traces come from runs with one thread,
-which give the shortest trace. With two threads the trace can differ
-between runs.
+kept only in a build folder. The traces and figures come from runs with one
+thread, which give the shortest trace. With two threads the trace can
+differ between runs.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 30 40
+   :widths: 26 20 40 14
 
    * - broken copy
      - error
      - trace
+     - run
    * - message model: the merge takes a completion for any flush of its zone that has not started cleanup
      - completion taken that the flash path did not owe
      - FLUSH of zone 1 accepted, flush start, completion of zone 1 before the walk (4 steps). Without that check, the walk's own assertion fires when the walk data arrives for a flush that is no longer walking.
+     - 37 states, 113 rules, under 0.1 s
    * - message model: cleanup releases a word's slots one step before the zero write
      - free slot named by a table or in-flight entry
      - UPDATE of zone 1 sector 0, FLUSH of zone 1, drain, walk of the row and one word, descriptor, completion, cleanup releases the slot while the table still names it (18 steps)
+     - 13,650 states, 57,168 rules, 0.4 s
    * - message model: FLUSH_DONE does not wait for the accept of its FLUSH
      - FLUSH_DONE before the accept of its FLUSH
      - FLUSH of empty zone 1 whose accept response is not taken, walk, count-0 descriptor, completion, cleanup, FLUSH_DONE leaves first (14 steps)
+     - 4,525 states, 16,962 rules, 0.1 s
    * - message model: a walk read is served while in-flight entries name the zone
      - flush misses a staged sector
      - UPDATE of zone 1 sector 0, FLUSH of zone 1, the walk reads the row before the drain (11 steps)
+     - 1,239 states, 3,994 rules, under 0.1 s
    * - message model: the merge never sends FLUSH_DONE
      - liveness failed
      - the proof pass ends with states from which no quiescent state is reachable
+     - 485,066 states, 2,755,535 rules, 63 s
    * - pipeline model: the allocator leaves the bit clear and the drain write sets it
      - slot free and held, or held twice
      - UPDATE of zone 0 sector 0, then no request. The allocator sweeps back to row 0 before the drain write and queues slot 0 a second time while the table names it
+     - 9 states, 9 rules, under 0.1 s
    * - pipeline model: cleanup releases the word's slots in its read cycle
      - slot free and held, or held twice
      - UPDATE of zone 0 sector 0, then no request until it retires, FLUSH of zone 0, the walk, and the completion of zone 0. The cleanup read then releases the slot that the table still names
+     - 90,085 states, 410,514 rules, 4.7 s
    * - pipeline model: the UPDATE chooses the in-place path once, on first seeing a free count of zero
      - UPDATE in place of a sector that is not staged
      - UPDATE of zone 0 sector 0 three times, the last taking the last free slot, then UPDATE of zone 0 sector 1, which sees a free count of zero. The retirements of the rewrites free two slots, but the UPDATE goes in place on its unstaged sector
+     - 2,804 states, 8,953 rules, 0.1 s
    * - pipeline model: a waiting lookup may take the cycle after a drain read
      - drain write without the read data of its word
      - UPDATE of zone 0 sector 0, LOOKUP of zone 0 sector 1, LOOKUP of sector 0 in both words, then no request. The drain read reaches its wait limit between the last LOOKUP's two reads, and the waiting second read takes the cycle after it
+     - 992 states, 2,361 rules, under 0.1 s
    * - pipeline model: the in-place write follows its read two cycles later
      - in-place write without the read data of its word
-     - UPDATEs of zone 0 sectors 0 and 1 and of zone 1 sector 0 take every slot, then UPDATE of zone 0 sector 0 again and no request. Once the in-flight table is empty the UPDATE goes in place, and its write comes one cycle after the read data
+     - UPDATE of zone 0 sector 0 four times, then no request. The fourth waits while in-flight entries name its sector, probes after the drain has written them and goes in place, and its write comes one cycle after the read data
+     - 2,801 states, 8,944 rules, 0.1 s
    * - pipeline model: a lookup goes ahead of the in-place write, which follows in the next free cycle
      - in-place write without the read data of its word
-     - As above, with a LOOKUP of zone 0 sector 1 arriving in the in-place read cycle and taking the write cycle
+     - UPDATEs of zone 0 sectors 0 and 1 and of zone 1 sector 0 take every slot, then no request until they retire. UPDATE of zone 0 sector 0 goes in place with a free count of zero, and a LOOKUP of zone 0 sector 1 arrives in its read cycle and takes the write cycle
+     - 24,804 states, 98,376 rules, 1.1 s
    * - pipeline model: a lookup takes the in-place write cycle and the write is lost
      - LOOKUP does not return the newest accepted UPDATE
      - As above, with a LOOKUP of sector 0 in both words, which returns the old write tag of zone 0 sector 0
+     - 24,804 states, 98,377 rules, 1.2 s
    * - pipeline model: the in-place write puts the new write tag into every sector of its word
      - in-place write changes more than the write tag of its sector
-     - UPDATEs of zone 0 sectors 0 and 1 and of zone 1 sector 0, then UPDATE of zone 0 sector 0 again and no request. The write also gives zone 0 sector 1 write tag 1
+     - UPDATE of zone 0 sector 0 twice, of sector 1, and of sector 0 again, then no request. The last goes in place once the drain has written the others, and its write also gives zone 0 sector 1 write tag 1
+     - 2,839 states, 9,024 rules, 0.1 s
+   * - pipeline model: the probe is armed without the in-flight search
+     - UPDATE in place answers a slot that is not its sector's newest
+     - UPDATE of zone 0 sector 0, of zone 1 sector 0, and of zone 0 sector 0 twice more, then no request. The third takes the last free slot in the cycle in which the drain writes the first and sets its bit. The fourth probes while the third is still in flight and goes in place with the first one's slot
+     - 3,331 states, 10,026 rules, 0.1 s
+   * - pipeline model: the probe is armed in the cycle that pops the head and for a flushing zone
+     - UPDATE in place of a sector that is not staged
+     - UPDATE of zone 0 sector 0 three times, the last taking the last free slot, FLUSH of zone 0, UPDATE of zone 0 sector 1, answered BUSY, and UPDATE of zone 1 sector 0. The BUSY UPDATE probes zone 0's row in the cycle of its pop, and the next UPDATE goes in place on sector 0's bit of that row
+     - 23,867 states, 89,241 rules, 1.0 s
+   * - pipeline model: the UPDATE may take a prefetched slot while its probe is armed
+     - UPDATE in place answers a slot that is not its sector's newest
+     - UPDATE of zone 0 sector 0 four times, then no request. The fourth probes after the drain has written the others, a released slot reaches the prefetch queue in the armed cycle, and the UPDATE both takes that slot and goes in place, so it is answered with the old one
+     - 2,798 states, 8,917 rules, 0.1 s
+   * - pipeline model: the probe reads in the cycle of the cleanup's row read and gets that row
+     - UPDATE in place of a sector that is not staged
+     - UPDATE of zone 1 sector 0, then no request until it retires, FLUSH of zone 1, UPDATE of zone 0 sector 1 twice, the second taking the last free slot, then UPDATE of zone 0 sector 0 and no request. The cleanup of zone 1 reads its row in a cycle in which the UPDATE probes, and the UPDATE goes in place on sector 0's bit of zone 1
+     - 49,261 states, 209,071 rules, 2.5 s
    * - pipeline model: deadlock bound of 15 cycles
      - bank does not drain once requests stop
      - shows that the bounded deadlock check can fail
+     - 24,793 states, 98,313 rules, 1.2 s
+
+Two further copies pass, as they should. One arms the probe also in the
+cycle that pops the head (886,966 states, 9,177,303 rules, 55 s with two
+threads), and the other arms it also for a flushing zone (843,898 states,
+8,733,915 rules, 53 s). An UPDATE that probes is popped either with BUSY,
+which needs a flushing zone, or by the grant of its in-place read, whose
+write takes the table port in the next cycle, before the next UPDATE can
+use the row. Each check therefore covers the other, and only the copy
+without both fails. Without the pop check the next UPDATE inherits the
+armed probe for one cycle, which keeps it off a prefetched slot in that
+cycle and, if the inherited bit is clear, stops it probing.
 
 Findings on the specification
 -----------------------------
@@ -366,11 +437,13 @@ stated in the specification or changed there.
   and takes no in-flight entry.
 * A wait counter clears in any cycle in which its requester does not
   request the port. Only the drain read (free queue not empty) and the
-  in-place read can stop requesting without being served. A walk word read
-  requests the port only after the bitmap copy row was served, which
-  happens once no in-flight entry names the zone. An UPDATE that reaches
-  the head in the write cycle of an in-place UPDATE already requests its
-  own in-place read there and counts that cycle as a wait.
+  in-place read on either path can stop requesting without being served.
+  An armed probe that is not granted asks again only if it is armed again.
+  A walk word read requests the port only after the bitmap copy row was
+  served, which happens once no in-flight entry names the zone. An UPDATE
+  that reaches the head with a free count of zero in the write cycle of an
+  in-place UPDATE already requests its own in-place read there and counts
+  that cycle as a wait.
 * The cleanup clears both bitmap rows and the flushing flag in the cycle of
   its last zero write. For a zone with no valid bit, it does so in the
   first cycle without a drain write, because both use the bitmap write
@@ -403,6 +476,10 @@ and one FLUSH_DONE.
      - In one bank, stage all sectors but one (8,191 UPDATEs), rewrite one staged sector so that it takes the last free slot, then at once UPDATE the one unstaged sector. The last UPDATE must get a fresh slot (the one released by the rewrite's retirement), and a LOOKUP of it returns that slot.
    * - ``inplace_full_bank``
      - Stage every sector of a bank, then UPDATE a staged sector with a new write tag, followed at once by a LOOKUP of its word. The UPDATE is answered with its present slot and the new tag. The LOOKUP, which waits for the write cycle, returns the new tag for that sector and the old entries of the others. Repeated in-place UPDATEs are answered at one every two cycles, which the bench's ``full_bank`` run measures.
+   * - ``probe_rewrite_in_flight``
+     - In a bank with one free slot, rewrite one staged sector four times back to back, then LOOKUP it. Each rewrite is answered with a fresh slot or in place with the slot that the rewrite before it got, never an older one, and the LOOKUP returns the last answer.
+   * - ``probe_other_row``
+     - In a bank with one free slot, stage sector 0 of zone A and FLUSH zone A. Send an UPDATE of zone A, answered BUSY, followed at once by UPDATE of sector 0 of a zone where it is not staged, and send another such UPDATE of a third zone in the cycle in which the cleanup of zone A reads its row. Each of these UPDATEs gets a fresh slot, never one that zone A holds.
    * - ``cleanup_lookup_reuse``
      - UPDATE zone 1 sector 0, FLUSH zone 1, complete it, and during the cleanup send LOOKUPs of zone 1 sector 0 mixed with UPDATEs of zone 0 that reuse released slots. Each LOOKUP of zone 1 returns the old entry or zero, never a slot given to zone 0.
    * - ``completion_early_duplicate_unknown``

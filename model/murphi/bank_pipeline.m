@@ -91,6 +91,13 @@ var
     lane: lane_t;
   end;
 
+  -- sector-valid row read for the head UPDATE, decided on in the next cycle
+  probe: record
+    armed: boolean;
+    row: array [lane_t] of boolean;
+    unstaged: boolean;
+  end;
+
   -- allocator and release path
   slot_bits: array [slot_t] of boolean;
   alloc: record
@@ -242,6 +249,8 @@ var
   data: record user: user_t; zone: zone_t; entries: array [lane_t] of entry_t; end;
   want_lookup: boolean;
   want_inplace: boolean;
+  in_place: boolean;
+  staged: boolean;
   want_drain: boolean;
   want_walk: boolean;
   want_cleanup: boolean;
@@ -259,11 +268,19 @@ var
   inflight_start: 0..INFLIGHT;
   zone_busy: array [zone_t] of boolean;
   bits_start: array [slot_t] of boolean;
+  bitmap_start: array [zone_t] of array [lane_t] of boolean;
+  flushing_start: array [zone_t] of boolean;
+  head_update: boolean;
+  head_hit: boolean;
+  probing: boolean;
+  cleanup_row_read: boolean;
 begin
   -- registers as they stand at the start of the cycle
   inflight_start := inflight_count;
   for y := 0 to ZONES-1 do zone_busy[y] := zone_in_flight(y); end;
   bits_start := slot_bits;
+  bitmap_start := bitmap;
+  flushing_start := flushing;
   data := rdata;
   rdata.user := NOBODY;
   undefine rdata.zone;
@@ -272,11 +289,42 @@ begin
   release_empty := release_count = 0;
   bitmap_writes := 0;
   slot_bit_written := false;
+  cleanup_row_read := false;
+
+  -- lane 0 search of the in-flight table
+  head_update := request.valid & request.op = UPDATE;
+  head_hit := false;
+  if head_update then
+    for i := 0 to INFLIGHT-1 do
+      if i < inflight_count then
+        if inflight[i].zone = request.zone & inflight[i].lane = request.lane then
+          head_hit := true;
+        end;
+      end;
+    end;
+  end;
+  probing := head_update & prefetch_count = 0 & !probe.unstaged;
+
+  -- in place with no free slot at all, or on an armed probe with the bit set
+  -- An armed probe asks for the table port before its bit is looked at, so
+  -- with the bit clear the grant goes unused.
+  want_inplace := false;
+  in_place := false;
+  staged := false;
+  if head_update then
+    if !flushing[request.zone] & free_count = 0 & inflight_count = 0 & release_empty then
+      want_inplace := true;
+      in_place := true;
+    end;
+    if probe.armed then
+      staged := probe.row[request.lane];
+      want_inplace := true;
+      if staged then in_place := true; end;
+    end;
+  end;
 
   -- table port requests
   want_lookup := request.valid & request.op = LOOKUP;
-  want_inplace := request.valid & request.op = UPDATE & !flushing[request.zone]
-                & free_count = 0 & inflight_count = 0 & release_empty;
   want_drain := inflight_count > 0 & release_empty & !drain.pending;
   want_walk := exists y: zone_t do merge[y] = WORD_READ end;
   want_cleanup := cleanup.active & cleanup.word_pending & !cleanup.write_pending;
@@ -322,9 +370,11 @@ begin
   -- at the head now. The answer is taken before any lookup of this cycle.
   if data.user = INPLACE_READ then
     alias g: ghost[inplace.zone][inplace.lane] do
-      -- every slot is named by a table entry, so the sector is staged
       if !data.entries[inplace.lane].valid then
         error "UPDATE in place of a sector that is not staged";
+      end;
+      if !g.valid | g.slot != data.entries[inplace.lane].slot then
+        error "UPDATE in place answers a slot that is not its sector's newest";
       end;
       g.valid := true;
       g.slot := data.entries[inplace.lane].slot;
@@ -460,7 +510,7 @@ begin
     request_done := !lookup_left();
   end;
 
-  if grant = INPLACE_READ then
+  if grant = INPLACE_READ & in_place then
     rdata.user := INPLACE_READ;
     rdata.zone := request.zone;
     rdata.entries := table[request.zone];
@@ -492,9 +542,9 @@ begin
     z := request.zone;
     if flushing[z] then
       request_done := true;
-    elsif grant = INPLACE_READ then
+    elsif grant = INPLACE_READ & in_place then
       request_done := true;
-    elsif inflight_start < INFLIGHT & prefetch_count > 0 then
+    elsif !probe.armed & inflight_start < INFLIGHT & prefetch_count > 0 then
       alias n: inflight[inflight_count] do
         n.zone := z;
         n.lane := request.lane;
@@ -640,11 +690,29 @@ begin
         cleanup.zone := y;
         cleanup.word_pending := bitmap[y][0] | bitmap[y][1];
         cleanup.write_pending := false;
+        cleanup_row_read := true;
       end;
     end;
   end;
 
   if bitmap_writes > 1 then error "two writes on the bitmap write port"; end;
+
+  -- probe of the sector-valid row, behind the cleanup on the read port
+  -- Only the head inserts in-flight entries and only a cleanup of a flushing
+  -- zone clears bits, so a bit read here still stands in the next cycle.
+  if request_done then
+    probe.unstaged := false;
+  elsif probe.armed & !staged then
+    probe.unstaged := true;
+  end;
+  if probing & !(probe.armed & !staged) & !cleanup_row_read & !flushing_start[request.zone]
+     & !head_hit & !request_done then
+    probe.armed := true;
+    probe.row := bitmap_start[request.zone];
+  else
+    probe.armed := false;
+    undefine probe.row;
+  end;
 
   -- next request from the front end
   if request_done then clear_request(); end;
@@ -655,7 +723,7 @@ end;
 function quiescent(): boolean;
 begin
   return !request.valid & inflight_count = 0 & release_count = 0 & !drain.pending
-       & !inplace.pending & !cleanup.active & forall z: zone_t do merge[z] = IDLE end;
+       & !inplace.pending & !probe.armed & !cleanup.active & forall z: zone_t do merge[z] = IDLE end;
 end;
 
 ruleset c: input_t; target: target_t do
@@ -715,6 +783,9 @@ begin
   inplace.pending := false;
   undefine inplace.zone;
   undefine inplace.lane;
+  probe.armed := false;
+  undefine probe.row;
+  probe.unstaged := false;
 
   for k := 0 to SLOTS-1 do slot_bits[k] := (k = MISSING); end;
   alloc.pending := false;
@@ -790,3 +861,9 @@ end;
 
 invariant "slot ownership"
   slots_consistent();
+
+-- outside a flush the sector-valid bit is the table entry's valid bit
+invariant "sector-valid bitmap"
+  forall z: zone_t do forall l: lane_t do
+    flushing[z] | (bitmap[z][l] = table[z][l].valid)
+  end end;

@@ -188,7 +188,7 @@ module zrwa_bank_control
   // the in-place decision in the next cycle, but not to the table port
   // request, so an unstaged sector asks for one table read that it does not
   // use and then waits for a slot without probing again.
-  assign probe_request = active & is_update & ~prefetch_valid & ~probe_unstaged;
+  assign probe_request = active & is_update & ~prefetch_valid & ~probe_unstaged & ~(probe_armed & ~staged);
   assign probe_zone = lane_zone[0];
   assign staged = probe_row[lane_sector[0]];
 
