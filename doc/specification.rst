@@ -689,7 +689,8 @@ A bank holds 6,460.8 um2 of macros. In the plan's 128 x 148 um outline
 cells, which is 22,000 cells at an average of 0.154 um2. The merge holds
 1,404.5 um2 of macros, and its 160 x 54.72 um outline (8,755 um2) at 50%
 leaves 2,973 um2, about 19,000 cells. The outlines are set from the placed
-netlists at the starting utilization. A bank is 128.256 x 147.648 um. The
+netlists at the starting utilization. A bank is 128.256 x 145.728 um
+(18,690.1 um2), at which its placement starts at 52.0%. The
 merge's netlist came out at a quarter of its estimate, and its outline is
 87.936 x 54.72 um (4,811.9 um2), at which its placement starts at 50.1%.
 Revision B keeps the width and is 51.072 um tall. The die is 548.736 x
@@ -698,11 +699,15 @@ Revision B keeps the width and is 51.072 um tall. The die is 548.736 x
 Die and floorplan
 ~~~~~~~~~~~~~~~~~
 
-From north to south the die holds the bank row, the spine (11.904 um) and
-the south band (54.72 um, with a 4.032 um channel under the merge for the
-south port buffers). The merge sits at the east end of the band, under bank
-3 and flush with the east edge. West of it the band is one open area of
-about 460 x 70 um for the top's own logic.
+From north to south the die holds a 1.92 um strip along the north edge, the
+bank row, the spine (11.904 um) and the south band (54.72 um, with a 4.032 um
+channel under the merge for the south port buffers). The merge sits at the
+east end of the band, under bank 3 and flush with the east edge. West of it
+the band is one open area of about 460 x 70 um for the top's own logic. The
+banks keep their y origin when their height follows their netlist, because
+the spine between them and the band may not grow past the 12 um channel
+limit, so the strip takes the rest of the die's height. It holds rows of the
+top and the top's own power grid.
 
 .. list-table::
    :header-rows: 1
@@ -712,10 +717,10 @@ about 460 x 70 um for the top's own logic.
      - y (um)
    * - ``u_bank_0`` to ``u_bank_2``
      - 0, 140.16, 280.32 (width 128.256, channels 11.904)
-     - 70.656 to 218.304
+     - 70.656 to 216.384
    * - ``u_bank_3``, mirrored
      - 420.456 to 548.712
-     - 70.656 to 218.304
+     - 70.656 to 216.384
    * - spine
      - 0 to 548.736
      - 58.752 to 70.656

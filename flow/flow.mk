@@ -157,33 +157,27 @@ build/%/fix5/fix5.odb: build/%/fix4/fix4.odb $(FIX_SCRIPTS)
 	$(call fix_recipe,$*,fix4,build/$*/fix4/fix4.odb)
 build/%/fix6/fix6.odb: build/%/fix5/fix5.odb $(FIX_SCRIPTS)
 	$(call fix_recipe,$*,fix5,build/$*/fix5/fix5.odb)
-# The final database comes from the physical ECO's second pass at the top and from the
-# timing ECO at the partitions (or, with FINAL_FROM=route, from the routed
-# database itself). Top A's comes from the first pass: in the hold-and-reset
-# run its second pass stopped in the routing check with DRT-1231 (a scan
-# enable pin that the pass's placement left without an access point), and
-# its layout of record was built from the first pass, which signs off.
-zrwa_top-a.final_from = fix
-# Top B's comes from a third pass. In the RTL-repair run its first pass's
-# final stage failed signoff's slew limit at SS by 2 ps (bank 0's output
-# wlk_rdata[178] into the spine's OR, 322 ps against 320 ps on its new
-# wire). The second pass repaired that pin, but its three repeaters in
-# front of bank 3's req_valid (34.3 ps of slack and 134.4 ps of slew on the
-# old wire) left -13.0 ps at SS on the new wires, and another pin read
-# 325 ps of slew; the third pass repairs both on the extracted wires.
-zrwa_top-b.final_from = fix3
+# The final database comes from the physical ECO's second pass at the top and
+# from the timing ECO at the partitions (or, with FINAL_FROM=route, from the
+# routed database itself). In the rewrite-rate run each top's first pass
+# left one pin over signoff's slew limit at SS (bank 0's walk data into the
+# spine's OR, 323.5 ps on A and 332.4 ps on B against 320 ps), which the second
+# pass repaired. The RTL-repair run's tops (commit b0b4ecc) came from A's
+# first pass and B's third.
 # Merge B's comes from one physical ECO pass: built from its routed database
 # with the patch stage's 48 ps of SRAM hold margin, its timing ECO left
 # -12.7 ps of setup at SS at the queue SRAMs' addresses, three of its
 # resizes refused for their pin shapes; the pass repairs it with new cells
 # and wires (flat-setup run).
 zrwa_merge-b.final_from = fix
-# The bank's comes from one physical ECO pass: in the RTL-repair run the
-# patch stage's hold repair put delay cells on the bank's walk inputs and a
-# table address path, timed on ideal wires there, and the timing ECO left
-# -75.6 ps of setup at SS (wlk_valid into the walk key and word_read). The
-# pass, on the extracted wires, repairs it to +5.9 ps.
-zrwa_bank.final_from = fix
+# The bank's comes from its second physical ECO pass. The patch stage's
+# hold repair, timed on ideal wires, leaves setup misses that the timing ECO
+# cannot close (-69.5 ps at SS in the rewrite-rate run), and the first pass
+# repairs them on the extracted wires (+7.0 ps). That pass also splits slow
+# clock leaves, but its new wires left leaf g56 at 70.4 ps of clock slew at
+# TT (five pins over signoff's 60 ps); the second pass split it again, and
+# the worst clock pin reads 48.9 ps.
+zrwa_bank.final_from = fix2
 final_from = $(or $(FINAL_FROM),$($(1).final_from),$(if $(filter zrwa_top,$(call level_of,$(1))),fix2,eco))
 build/%/final/final.odb: build/%/$$(call final_from,$$*)/$$(call final_from,$$*).odb flow/final.tcl
 	$(call stage_recipe,$*,final)
