@@ -110,27 +110,28 @@ of their mean.
 ========  ========  ==============  ==============================  =========================
 revision  clock     port registers  mean arrival SS / TT / FF (ps)  largest offset at SS (ps)
 ========  ========  ==============  ==============================  =========================
-A         core_clk  366             492.2 / 382.2 / 321.6           35.5 (limit 53.3)
-A         axi_clk   65              493.5 / 366.5 / 292.6           not read
-B         core_clk  366             494.6 / 384.2 / 323.5           48.1 (limit 53.3)
-B         axi_clk   65              498.5 / 370.3 / 295.7           not read
+A         core_clk  366             520.4 / 404.4 / 340.2           35.3 (limit 53.3)
+A         axi_clk   65              519.9 / 384.8 / 305.8           not read
+B         core_clk  366             499.7 / 387.6 / 325.6           39.1 (limit 53.3)
+B         axi_clk   65              497.5 / 368.4 / 293.2           not read
 ========  ========  ==============  ==============================  =========================
 
 The means and core_clk's largest offsets are the figures of each top's
-signoff run in the RTL-repair run (``clock_arrival_*`` and
+signoff run in the rewrite-rate run (``clock_arrival_*`` and
 ``port_skew_ns`` in its report, the largest offset over the corners); the
 register counts are from the response-path run's report, not read again.
-For example, a command processor register clocked at 492.2 ps at SS has
-586.7 ps from that edge to our ``cmd_data`` pins of revision A, its own
-clock-to-output included. The project's flat timing check reads the same
+For example, a command processor register clocked at 492.2 ps at SS had
+586.7 ps from that edge to our ``cmd_data`` pins of revision A in the
+RTL-repair run, its own clock-to-output included. The project's flat timing check reads the same
 SDC on the flat netlist with the reference pin that the top's own signoff
 run chose (in the flat chip the SDC's helper measures every register, the
 partitions' included, and chose a bank register 12.7 ps later on the
 flat-setup run's top A).
 The plan is about 550 ps for the core domain, with every sink under 600 ps
 and within 100 ps of the others (the specification, section Clock
-insertion); the flat clock check of the RTL-repair run read 574.3 ps of
-insertion at SS on revision A and 582.2 ps on B, and the chip's trees should be matched
+insertion); the flat clock check of the rewrite-rate run read 623.4 ps of
+insertion at SS on revision A and 601.7 ps on B, over the plan at the
+banks' gated in-flight entry registers, and the chip's trees should be matched
 to the hand-off's timing reports, not to this table.
 
 Resets
@@ -205,15 +206,15 @@ Static IR drop is limited to 3% per rail, shared as 1% inside a partition and
 ==============  =====  =====================================================  ==========
 level           share  measured                                               run
 ==============  =====  =====================================================  ==========
-``zrwa_bank``   1%     0.66%                                                  RTL-repair
+``zrwa_bank``   1%     0.83%                                                  rewrite-rate
 ``zrwa_merge``  1%     A 0.55%, B 0.39%                                       RTL-repair
-``zrwa_top``    2%     A 1.72% (12.0 mV), B 1.73% (12.1 mV), the worse rail   RTL-repair
-whole block     3%     at most 2.39% (bank and top added)                     RTL-repair
+``zrwa_top``    2%     A 1.72% (12.1 mV), B 1.80% (12.6 mV), the worse rail   rewrite-rate
+whole block     3%     at most 2.63% (bank and top added)                     rewrite-rate
 ==============  =====  =====================================================  ==========
 
-The worst points of the RTL-repair run's tops were not located. The block
-drew 137.32 mW (A) and 137.27 mW (B) on the bench's workload in the
-RTL-repair run's top signoff runs, 131.8 mW of A's in the partitions.
+The worst points of the rewrite-rate run's tops were not located. The
+block drew 137.74 mW (A) and 137.66 mW (B) on the bench's workload in the
+rewrite-rate run's top signoff runs, 132.2 mW of B's in the partitions.
 
 Revisions
 ---------

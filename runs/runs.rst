@@ -817,3 +817,73 @@ Each run has a record of its own, named as the run.
      - clean
      - 13,566 (synthesis)
      - not measured
+   * - rewrite-rate
+     - ``zrwa_bank``
+     - final stage from the first physical ECO pass; full signoff run stopped after its clocks check failed (5 pins over 60 ps of slew at TT, worst 70.4 ps), every other finished check passed
+     - +6.8 (flow)
+     - 0
+     - +12.3 (flow)
+     - 0
+     - clean
+     - 18,534 (synthesis)
+     - 52.0% at the start
+   * - rewrite-rate
+     - ``zrwa_bank``
+     - final stage from the second physical ECO pass; full signoff run (SIGNOFF PASS)
+     - +6.9
+     - 0
+     - +14.0
+     - 0
+     - clean
+     - 18,534 (synthesis)
+     - 52.0% at the start
+   * - rewrite-rate
+     - ``zrwa_merge-a``, ``zrwa_merge-b``
+     - the RTL-repair run's layouts, built again from global routing; full signoff runs (SIGNOFF PASS)
+     - +6.4, +1.7
+     - 0
+     - +19.7, +6.9
+     - 0
+     - clean
+     - 5,253 (synthesis)
+     - 50.2%, 53.7% at the start
+   * - rewrite-rate
+     - ``zrwa_top-a``
+     - from floorplan on the new bank; final stage from the first physical ECO pass; signoff run stopped after its electrical check failed (one pin 3.5 ps over the slew limit at SS)
+     - +4.8 (flow)
+     - 0
+     - +18.1 (flow)
+     - 0
+     - not run
+     - 13,566 (synthesis)
+     - not measured
+   * - rewrite-rate
+     - ``zrwa_top-b``
+     - from floorplan on the new bank; final stage from the first physical ECO pass; signoff run stopped after its electrical check failed (one pin 12.4 ps over the slew limit at SS)
+     - +10.8 (flow)
+     - 0
+     - +14.1 (flow)
+     - 0
+     - not run
+     - 13,566 (synthesis)
+     - not measured
+   * - rewrite-rate
+     - ``zrwa_top-a``
+     - final stage from the second physical ECO pass; full signoff run (SIGNOFF PASS, the second run: the first failed only ``levels`` while merge A's own run was being made again); flat clock insertion misses (623.4 ps at SS)
+     - +4.4
+     - 0
+     - +18.1
+     - 0
+     - clean
+     - 13,566 (synthesis)
+     - not measured
+   * - rewrite-rate
+     - ``zrwa_top-b``
+     - final stage from the second physical ECO pass; full signoff run (SIGNOFF PASS); flat setup (-1.1 ps at SS) and clock insertion (601.7 ps at SS) miss
+     - +9.7
+     - 0
+     - +14.1
+     - 0
+     - clean
+     - 13,566 (synthesis)
+     - not measured

@@ -8,83 +8,79 @@ ASAP7 at 937.5 MHz as a top level with four identical hardened bank
 partitions and a merge partition, 30 SRAMs in all, in two revisions (B gives
 a 3.648 um strip of the south edge away).
 
-![Routed top level, revision A (RTL-repair run)](runs/pictures/zrwa_top-a-final-rtl-repair.png)
+![Routed top level, revision A (rewrite-rate run)](runs/pictures/zrwa_top-a-final-rewrite-rate.png)
 
-The RTL was mended in two places for failing tests of the bench (the
-RTL-repair run, `runs/rtl-repair.rst`): the AXI4-Lite slave acts on a
-write or read only at an edge where its valids and readies are all high,
-so that a request that an AXI reset withdraws does nothing, and an
-in-place UPDATE in a full bank writes its table word back in the cycle
-after its read, so that a full bank takes one rewrite every two cycles
-(500 per 1,000 cycles, against 200 before). Every level was then laid
-out again from synthesis with the current flow: the bank, both merges and
-both tops are the layouts of record, and `runs/signoff.csv` holds their
-figures. All five sign off by the machine's `signoff` command
-(`SIGNOFF PASS`), and both revisions pass every one of the project's own
-checks but one: flat timing across the hierarchy in both modes at SS and
-FF (setup +5.7 ps on A and +1.6 ps on B at SS, hold +10.1 ps at FF on
-both), flat clock insertion and skew (core_clk 574.3 ps on A and 582.2 ps
-on B at SS, skew at most 75.2 ps; revision B's miss of the earlier runs is
-gone, with the trunk's nets at double spacing), the SLVT share, channels,
-the scan shift and four-state reset simulations, and the kept pins of
-revision B. The miss is the bank's starting utilization, 51.0% against the
-specification's 52%, since the repair took cells out of a bank whose
-outline the tops rest on (the open items), so the design is **not signed
-off**.
+The RTL was last mended for a failing test of the bench (the rewrite-rate
+run, `runs/rewrite-rate.rst`): a bank whose prefetch queue runs empty now
+serves a rewrite of a staged sector in place, so a bank with one or two
+free slots takes one rewrite every two cycles (499 per 1,000 cycles at
+every free count from 8 down to 1, against 200 with one free slot and 400
+with two before). The bank's outline was made 1.92 um lower so that its
+placement starts at the specification's 52%, and the bank and both tops
+were laid out again on it. The merges are the RTL-repair run's layouts,
+signed off again. All five layouts sign off by the machine's `signoff` command
+(`SIGNOFF PASS`), and `runs/signoff.csv` holds their figures. Both
+revisions pass the project's own checks but two: flat clock insertion at
+SS (core_clk 623.4 ps on A and 601.7 ps on B, against 600 ps, at the banks'
+gated in-flight entry registers) and revision B's flat setup (-1.1 ps at
+one endpoint). The bank's starting utilization, which missed in the RTL-repair run,
+now passes (52.0%). The design is therefore **not signed off** (the open
+items).
 
 ## Targets and results
 
 Figures from the full `signoff run` of each layout of record, all of the
-RTL-repair run (`runs/rtl-repair.rst`), unless the row says otherwise.
+rewrite-rate run (`runs/rewrite-rate.rst`), unless the row says otherwise.
 `runs/signoff.csv` holds the figures of those runs, and the earlier runs'
-records hold the figures of the layouts built from the RTL before the
-repairs.
+records hold the figures of the layouts built from earlier RTL or outlines.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookups per 1,000 cycles | at least 3,990 | 4,000 | bench `workload` |
-| updates per 1,000 cycles in one bank | at least 495 | 972 from an empty bank, 500 on a nearly full bank, 500 on a full bank | bench `workload`, `near_full` and `full_bank` |
+| updates per 1,000 cycles in one bank | at least 495 | 971 from an empty bank, 499 with 8 to 1 free slots (the slowest 1,000 cycles of all), 500 on a full bank | bench `workload`, `near_full` and `full_bank` |
 | lookup latency without contention | at most 8 cycles | 8 | bench `workload` |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level (mutants: bank 93.3% and 85%, merge 90%, top 90% and 85%) | `make function` |
-| core clock at SS, setup | 0 ps | bank +5.5, merge A +6.4, merge B +1.7, top A +5.7, top B +3.9 | |
-| hold at SS and FF | 0 ps | bank +0.5 (at SS), merge A +19.7, merge B +6.9, top A +14.7, top B +16.1 | |
-| clock slew at TT | 60 ps | bank 49.3, merge A 25.0, merge B 34.9, top A 52.7, top B 53.9 | |
-| port skew at the port registers | 53.3 ps | bank 16.7, merge A 24.7, merge B 28.5, top A 35.5, top B 48.1 (largest over the corners) | |
-| flat insertion, skew | 600 ps, 100 ps | A passes: core_clk 574.3 ps at SS and 377.5 ps at FF, skew 67.4 and 70.9 ps, axi_clk 530.5 ps; B passes: core_clk 582.2 ps at SS and 384.0 ps at FF, skew 75.2 and 74.4 ps, axi_clk 535.7 ps | `make checks REVISION=a|b` |
-| flat setup and hold | 0 ps | A passes: setup +5.7 ps at SS in the functional mode, hold +10.1 ps at FF, every mode and corner; B passes: setup +1.6 ps at SS, hold +10.1 ps at FF, every mode and corner | `make checks REVISION=a|b` |
-| static IR drop | 3% per rail: 2% at the top, 1% in a partition | bank 0.66%, merge A 0.55%, merge B 0.39%, top A 1.72%, top B 1.73% | |
-| power on the workload | none | bank 31.32 mW, merge A 6.55 mW, merge B 6.54 mW; chip 137.32 mW (A), 137.27 mW (B), the partitions counted with their own runs | |
-| SLVT share | at most 25% of cells | 4.1% of the chip (A; bank 4.3%, merge A 3.8%, top A 3.0%); 4.0% (B; merge B 4.0%, top B 2.6%) | `make checks REVISION=a|b` |
-| starting utilization | bank 52%, merge 50% (B 54%) | **bank 51.0% (miss)**, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b` |
-| outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,936.7, 4,811.9 (B 4,491.1), 119,791 | patch |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level (mutants: bank 93.3% and 75%, merge 90% and 95%, top 90% and 80%) | `make function` |
+| core clock at SS, setup | 0 ps | bank +6.9, merge A +6.4, merge B +1.7, top A +4.4, top B +9.7 | |
+| hold at SS and FF | 0 ps | bank +14.0, merge A +19.7, merge B +6.9, top A +18.1, top B +14.1 | |
+| clock slew at TT | 60 ps | bank 48.9, merge A 25.0, merge B 34.9, top A 46.3, top B 52.6 | |
+| port skew at the port registers | 53.3 ps | bank 14.2, merge A 24.7, merge B 28.5, top A 35.3, top B 39.1 (largest over the corners) | |
+| flat insertion, skew | 600 ps, 100 ps | **A misses: core_clk 623.4 ps at SS** (405.6 ps at FF), skew 89.6 and 80.1 ps, axi_clk 558.7 ps; **B misses: core_clk 601.7 ps at SS** (391.3 ps at FF), skew 87.4 and 83.3 ps, axi_clk 533.5 ps | `make checks REVISION=a|b` |
+| flat setup and hold | 0 ps | A passes: setup +4.4 ps at SS in the functional mode, hold +14.7 ps at FF, every mode and corner; **B misses setup by 1.1 ps at SS** (one endpoint), hold +9.9 ps at SS | `make checks REVISION=a|b` |
+| static IR drop | 3% per rail: 2% at the top, 1% in a partition | bank 0.83%, merge A 0.55%, merge B 0.39%, top A 1.72%, top B 1.80% | |
+| power on the workload | none | bank 31.42 mW, merge A 6.55 mW, merge B 6.54 mW; chip 137.74 mW (A), 137.66 mW (B), the partitions counted with their own runs | |
+| SLVT share | at most 25% of cells | 3.9% of the chip on each revision (A: bank 4.1%, merge A 3.8%, top A 3.0%) | `make checks REVISION=a|b` |
+| starting utilization | bank 52%, merge 50% (B 54%) | bank 52.0%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b` |
+| outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,690.5, 4,811.9 (B 4,491.1), 119,791 | |
 | DRC, LVS, equivalence | clean | clean at every level (DRC 0 in the deck's sampled windows on each top, which signoff draws) | |
-| full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B, top A, top B (top B from its third physical ECO pass) | |
+| full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B, top A, top B | |
 | kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order | `make check-kept-pins`; `make check-kept-pins-faults` (input-repeater run) |
 
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause, and the
-RTL-repair record gives the paths:
+rewrite-rate record gives the paths:
 
-- `utilization`: the bank starts at 51.0% against the specification's 52%
-  (within 0.5 points). The repair took 673 cells out of the bank's
-  synthesis (the in-flight entries' in-place flag and the control's
-  in-place insert path), and the bank's outline stays as it is, since both
-  tops and the kept pins of revision B rest on it.
-- This run built every level from an empty build folder with the
-  checkout's stage targets, but not as one `make signoff`: the flow
-  changed during the run (the patch stage's setup repair and placement
-  lock, the bank's and top B's final stages), and each level was built
-  again from the first stage that a change touched. Thread counts were
-  not one figure (the bank at 6 with its physical ECO at 8, the merges at
-  4, the tops at 6 with top B's second and third passes at 6 and 8), and
-  the detailed router's result depends on them, so a `make signoff` at
-  one `FLOW_THREADS` may not repeat these layouts exactly. `signoff run
-  --release` was not run (it admits no open item), and no release has
-  been made.
+- `clock_tree`: flat core_clk insertion at SS is 623.4 ps on revision A and
+  601.7 ps on B, against 600 ps. Every sink over the limit is an in-flight
+  entry register of a bank behind its entry's clock gate; the bank laid out
+  again on its smaller outline brings those gated branches later than the
+  RTL-repair run's bank did (574.3 ps at most). A bank tree that brings them
+  earlier needs a new bank layout and both tops again.
+- `flat_timing`: revision B's flat setup at SS is -1.1 ps at one endpoint,
+  `command_data[55]` into bank 2's `head_valid` through the hold buffer
+  that the bank's flow put on its `req_valid` input; the top's own signoff
+  run, on the bank's timing view, meets the pin. Revision A passes.
+- The design is therefore **not signed off**: the machine's signoff passes
+  at every level, but two of the project's own flat checks miss.
+- This run built the bank and both tops from synthesis stage by stage, not
+  as one `make signoff`; the bank's physical ECO ran at 4 threads and the
+  rest of the bank and the tops at 6, and the detailed router's result
+  depends on the count, so a `make signoff` at one `FLOW_THREADS` may not
+  repeat these layouts exactly. `signoff run --release` was not run (it
+  admits no open item), and no release has been made.
 - The hand-off views (`make handoff`) were not built again for these
-  layouts, and the integration notes' figures that name earlier runs
-  stay as they were.
+  layouts, and the integration notes' figures that name earlier runs stay
+  as they were.
 - A weakness found by reading the merge, not by a failing test: its
   round-robin cleanup pick masks an entry while that entry's bank is
   cleaning, so the pointer can pass it. If completions of the same bank
@@ -92,9 +88,10 @@ RTL-repair record gives the paths:
   interface document bounds the FLUSH_DONE wait only while no later
   completion of that bank is taken.
 
-The physical ECO's further passes `fix4` to `fix6` are stage targets that
+The physical ECO's further passes `fix3` to `fix6` are stage targets that
 no final stage uses now; they stay in `flow/flow.mk` for a layout that
-needs them.
+needs them. Top B's layout of the RTL-repair run came from `fix3` (commit
+b0b4ecc).
 
 The scan shift simulation passes through every chain of all three levels
 of revision A, and of revision B; the four-state reset simulation passes on
@@ -106,7 +103,7 @@ empty.
 
 The RTL is frozen at commit 128d48d (the specification, section RTL
 freeze). From then on a change to the RTL needs a reason from a report, a
-review finding or a failing test, named in its commit. Eight changes have
+review finding or a failing test, named in its commit. Nine changes have
 been made since: the spine's flush-start selection is registered (a
 -180.6 ps bank-to-bank path in flat timing), the bank's drain loads its
 insert fields into one register set (setup -109.3 ps at signoff), the
@@ -124,7 +121,12 @@ a write or read only at an edge where its valids and readies are all high
 (an AXI reset that withdrew a `CLEAR` write still cleared the counters;
 commit 30d8073), and an in-place UPDATE writes its table word back in the
 cycle after its read instead of entering the in-flight table (a full bank
-took one rewrite every five cycles; commit bbb3cd7).
+took one rewrite every five cycles; commit bbb3cd7). The ninth mends a
+failing test of the bench as well (rewrite-rate run): an UPDATE that finds
+the prefetch queue empty reads its sector's bit in the sector-valid
+bitmap and, if the sector is staged and not in flight, is served in place
+(a bank with one free slot took one rewrite every five cycles, with two
+free slots two; commits 6807ad7 and 7532c9a).
 
 ## Layout of the repository
 
@@ -176,9 +178,9 @@ its last commit (`flow/restore_dates.py`), so that a run stopped by the end
 of a working session goes on in a later checkout of the same commits with
 the build folder kept: make keeps each stage made since and makes again
 only what a later commit changed.
-The RTL-repair run built every level from an empty build folder stage by
-stage and ran these steps one at a time (`runs/rtl-repair.rst`); no single
-`make signoff` from a clean checkout has run end to end. The stages can be
+The rewrite-rate run built the bank and both tops from synthesis stage by
+stage and ran these steps one at a time (`runs/rewrite-rate.rst`); no
+single `make signoff` from a clean checkout has run end to end. The stages can be
 run one at a time:
 
     make synth|floorplan|place|timing|cts|grt|route|patch|eco|fix|fix2|fix3|fix4|final|gds|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b
@@ -196,8 +198,8 @@ changed nets routed again with every other routed net held
 router's own check and repair of the whole database, which reroutes only
 the nets at its markers (`flow/fix_clean.tcl`; it applies the spacing
 rules that the router does not apply against held wires). Merge A's final
-database comes from the timing ECO (`eco`), the bank's, merge B's and top
-A's from the first physical ECO pass and top B's from its third
+database comes from the timing ECO (`eco`), merge B's from the first
+physical ECO pass, and the bank's and both tops' from the second
 (`flow/flow.mk`, `final_from`).
 
 A full signoff run with `--record` (`make signoff SIGNOFF_ARGS=--record`)
