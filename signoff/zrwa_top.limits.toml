@@ -110,7 +110,7 @@ min = 495                      # one update every two cycles in one bank
 
 [[goal]]
 figure = "bench_near_full_updates_per_kcycle"
-min = 495                      # the same with 8,184 of a bank's 8,192 sectors staged
+min = 495                      # the same with 1 to 8 of a bank's slots free, rewrites of random sectors and of one sector over and over
 
 [[goal]]
 figure = "bench_full_bank_updates_per_kcycle"

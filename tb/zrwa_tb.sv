@@ -220,9 +220,11 @@ module zrwa_tb;
   int update_window_end;
   int update_window_bank;
   int update_window_free;
+  int update_window_pattern;
   int update_accepts[$];
   int update_slowest;
   int update_slowest_free;
+  int update_slowest_pattern;
   int latency_worst;
   int latency_measured;
   int reset_open_worst;
@@ -583,8 +585,8 @@ module zrwa_tb;
         end
       end
       default: begin
-        // A rewrite of a staged sector may be served in place while its
-        // bank still has free slots, so its own present slot is allowed.
+        // A rewrite may keep the sector's present slot, which is the slot of
+        // its latest answer, even while that UPDATE is still in flight.
         if (!got[15] || got[14:13] != wtag) begin
           fail($sformatf("%s: entry %04h, expected valid with write tag %0d", where, got, wtag));
         end else if (item.kind == zrwa_pkg::KIND_UPDATE && owner[slot_key(zone[1:0], got[12:0])] == key) begin
@@ -1391,6 +1393,7 @@ module zrwa_tb;
       MARK_UPDATE_WINDOW: begin
         update_window_bank = int'(record[241:240]);
         update_window_free = int'(record[239:224]);
+        update_window_pattern = int'(record[191:188]);
         update_window_start = cycle + int'(record[207:192]);
         update_window_end = update_window_start + int'(record[223:208]);
         update_accepts.delete();
@@ -1402,8 +1405,8 @@ module zrwa_tb;
         end else begin
           $display("FIGURE %s_updates_per_kcycle %0d", test_name, update_slowest);
           if (update_slowest < 495) begin
-            fail($sformatf("bank accepted %0d UPDATEs in its slowest 1,000 cycles (free slots %0d), expected at least 495",
-                           update_slowest, update_slowest_free));
+            fail($sformatf("bank accepted %0d UPDATEs in its slowest 1,000 cycles (free slots %0d, %s), expected at least 495",
+                           update_slowest, update_slowest_free, pattern_name(update_slowest_pattern)));
           end
         end
       end
@@ -1431,6 +1434,14 @@ module zrwa_tb;
       end
     endcase
   endtask
+
+  function automatic string pattern_name(int pattern);
+    case (pattern)
+      1: return "one sector over and over";
+      2: return "two sectors in turn";
+      default: return "random sectors";
+    endcase
+  endfunction
 
   task automatic report_windows();
     if (lookup_window_end > 0) begin
@@ -1461,11 +1472,12 @@ module zrwa_tb;
             rate = window;
           end
         end
-        $display("bank %0d, free slots %0d: %0d UPDATEs in the slowest 1,000 cycles", update_window_bank,
-                 update_window_free, rate);
+        $display("bank %0d, free slots %0d, %s: %0d UPDATEs in the slowest 1,000 cycles", update_window_bank,
+                 update_window_free, pattern_name(update_window_pattern), rate);
         if (update_slowest_free < 0 || rate < update_slowest) begin
           update_slowest = rate;
           update_slowest_free = update_window_free;
+          update_slowest_pattern = update_window_pattern;
         end
       end
       update_window_end = 0;
@@ -1612,8 +1624,10 @@ module zrwa_tb;
     update_window_end = 0;
     update_window_bank = -1;
     update_window_free = 0;
+    update_window_pattern = 0;
     update_slowest = 0;
     update_slowest_free = -1;
+    update_slowest_pattern = 0;
     latency_worst = 0;
     latency_measured = 0;
     reset_open_worst = 0;
