@@ -308,8 +308,9 @@ after another. With LOOKUPs whose four lanes fall in four banks, the block
 answers one LOOKUP per cycle, four lookups per cycle overall. A bank accepts
 one UPDATE every two cycles as long as its outstanding updates fit its
 in-flight table (24 entries), at every number of free slots, a bank with
-every sector staged included. Rewrites that find no free slot at hand are
-answered in place.
+every sector staged included, and whatever the sequence of sectors, one
+sector over and over among them. Rewrites that find no free slot at hand
+are answered in place.
 
 Copy descriptors
 ----------------
@@ -382,11 +383,11 @@ Requests that meet on one resource
    * - LOOKUP before an UPDATE of the same sector
      - returns the entry from before the UPDATE
    * - two UPDATEs of one sector
-     - each gets its own slot, and the first slot is released, unless the second is answered in place once the first has been written (below). A LOOKUP after the second returns the second
+     - each gets its own slot, and the first slot is released, unless the second is answered in place (below). A LOOKUP after the second returns the second
    * - two UPDATEs of different sectors in one table word
      - both are kept, whatever the spacing
    * - UPDATE of a sector that is already staged, with free slots
-     - a new slot is given and the old one is released once the new entry is written. When the bank has no free slot at hand, as happens with a few free slots left, because released slots take several cycles to come back, the UPDATE is instead answered in place, as in the next row, provided no earlier UPDATE of the sector is still waiting to be written
+     - a new slot is given and the old one is released once the new entry is written. When the bank has no free slot at hand, as happens with a few free slots left, because released slots take several cycles to come back, the UPDATE is instead answered in place: OK with the sector's present slot, which is the slot of its latest UPDATE even while that UPDATE is still waiting to be written, and the new write tag. That slot stays allocated
    * - UPDATE with no free slot in the bank
      - every sector of the bank is then staged. The UPDATE is answered OK with the sector's present slot and the new write tag, and that slot stays allocated
    * - UPDATE of a zone that is flushing

@@ -123,8 +123,9 @@ cycle and computes the next value of every register. The front end may
 load one request a cycle into the request register, and the flash path may
 complete one owed flush a cycle. The model contains:
 
-* the in-flight table with its age order, lookups that search it in the
-  cycle of their read, and the drain with its read cycle (match vector and
+* the in-flight table with its age order and the superseded, reused and
+  held flags of each entry, lookups that search it in the cycle of their
+  read, and the drain with its read cycle (match vector, releases and
   newest entry of each sector registered) and write cycle (macro read data
   with the fields inserted, sector-valid bitmap set in the same cycle)
 * the table port with the priority list of the specification (section
@@ -132,11 +133,12 @@ complete one owed flush a cycle. The model contains:
 * the allocator (row read, lowest free bit, masked set write), the prefetch
   queue, the free queue with its direct path to the prefetch queue and its
   path back into the slot bitmap, and the free count
-* the UPDATE with its stalls and the BUSY answer for a flushing zone, and
-  both in-place paths, each with its table read and, in the next cycle, its
-  write of the same word: with a free count of zero once the in-flight table
-  and the release path are empty, and on an armed probe of the sector-valid
-  bitmap
+* the UPDATE with its stalls and the BUSY answer for a flushing zone, the
+  reuse of the slot of an in-flight entry of its sector on an armed search
+  hit, and both in-place paths, each with its table read and, in the next
+  cycle, its write of the same word: with a free count of zero once the
+  in-flight table and the release path are empty, and on an armed probe of
+  the sector-valid bitmap
 * the walk (bitmap copy row, then the table word through the table port),
   and the cleanup (sector-valid row, word read, zero write with release,
   bitmap clear)
@@ -153,12 +155,40 @@ goes unused, and the UPDATE stops probing from the armed cycle on until it
 is popped, so a clear bit wastes at most one grant. The probe reads the
 model's own sector-valid bitmap, which the drain write sets and the end of
 the cleanup clears, and a read in the cycle of a write returns the old row,
-as the macro does. For example, take a rewrite of zone 0 sector 0 at the
-head with the prefetch queue empty while an earlier UPDATE of that sector
-is being drained. The probe is not armed up to and including the drain's
-write cycle, because the entry is still in flight. The probe in the next
-cycle sees the bit set, and the rewrite is answered in place with the slot
-that the drain has just written.
+as the macro does. For example, a rewrite of zone 0 sector 0 that reaches
+the head with the prefetch queue empty after the drain has written the
+sector's last in-flight entry probes the row with the bit set, and it is
+answered in place with the slot that the drain wrote.
+
+When lane 0's search does find an in-flight entry of the sector, the UPDATE
+reuses that entry's slot instead. The hit is armed for the next cycle if the
+prefetch queue is empty, the zone is not flushing, the in-flight table is
+not full and the UPDATE is not popped, and the slot of the sector's current
+entry (the one not superseded) is registered with it. In the armed cycle the
+UPDATE does not probe, take a prefetched slot or go in place. It enters the
+in-flight table with the registered slot and its own write tag, marked
+reused, and is answered OK with that slot, which is the sector's newest. As
+usual the insert marks the sector's older entries superseded, and it also
+updates their held flags. A reused insert holds the entry whose slot it takes
+and keeps every hold already set, an insert with a new slot clears the holds
+of the sector, and a new entry starts unheld. In its read cycle the drain
+registers which slots go back. A superseded entry releases its slot only if
+it is neither reused nor held. The slot that the table word holds for a
+sector is released only if at least one drained entry of that sector took a
+new slot, because a reused entry writes the slot that the table already
+holds.
+
+For example, take UPDATEs of zone 0 sectors 0 and 1 and of zone 1 sector 0
+back to back in an empty bank, the last taking the last free slot
+(slot 1), followed by a rewrite of zone 1 sector 0. With the prefetch queue
+empty, the rewrite's search hits the entry with slot 1, so it is armed and
+in the next cycle enters with slot 1. The older entry is now superseded and
+held. The drain retires both together, the held entry keeps slot 1, and
+the table gets slot 1 with the rewrite's write tag. The sector had no table
+entry before, so no slot goes back. A rewrite that searches during its
+sector's drain, up to and including the write cycle, still finds the entry
+and reuses the slot that the drain is writing. If no other UPDATE of the
+sector follows, its own drain writes that slot again and releases nothing.
 
 .. list-table:: Sizes
    :header-rows: 1
@@ -188,15 +218,17 @@ that the drain has just written.
 The front end sends one of these requests, or none, in each cycle: UPDATE
 of each of the three sectors, LOOKUP of zone 0 sector 1, LOOKUP of sector 0
 in both words (two reads), and FLUSH of either zone. The write tag is 1
-for an in-place UPDATE and 0 otherwise, which is all a lookup needs to tell
-the word rewritten in place from the entry it replaces.
+for an UPDATE that keeps its sector's slot, in place or by reuse, and 0
+otherwise, which is all a lookup needs to tell the new entry from the one
+it replaces.
 
 The model checks the properties of the message model at this level, and
 these as well:
 
 * Every slot is in exactly one place: free in the slot bitmap, in the
   prefetch queue, in the free queue, or named by a table or in-flight entry
-  (no slot lost). The free count equals the number of free slots.
+  (no slot lost). Entries of one sector that share a slot through reuse
+  count as one place. The free count equals the number of free slots.
 * The allocator never takes a slot whose bit is set, the free queue never
   overflows, and each bitmap write port takes at most one write a cycle.
 * A drain, cleanup or in-place write uses the read data of the same word
@@ -204,16 +236,20 @@ these as well:
   holds it, except for the write tag of its own sector.
 * The wait counter of a requester that waits never goes past the limit
   plus 8 (32 + 8 = 40 cycles in the design). At this size the worst wait
-  is 5 cycles: a run with a bound of 4 fails and one with 5 passes.
+  is 7 cycles: a run with a bound of 6 fails and one with 7 passes.
 * An in-place UPDATE, on either path, finds its sector staged and is
-  answered with the sector's newest slot. The walk row and word match the
-  staged sectors.
+  answered with the sector's newest slot. An UPDATE that reuses a slot is
+  answered with the sector's newest slot too, and one that takes a new slot
+  is answered with a slot that no sector holds. The walk row and word match
+  the staged sectors.
+* Exactly the newest in-flight entry of a sector is not superseded, and no
+  UPDATE enters a full in-flight table.
 * Outside a flush, a sector's bit in the sector-valid bitmap is set exactly
   when its table entry is valid, which is what the probe relies on.
 * Deadlock. A second rule, enabled in every state that is not idle, runs
   cycles with no new request and with the flash path answering at once,
   and fails unless the bank is idle within 40 cycles. The worst case at
-  this size is 16 cycles. Rumur's ``liveness`` check is not used here
+  this size is 17 cycles. Rumur's ``liveness`` check is not used here
   because its proof pass is far too slow at this state count.
 
 The model leaves out the result register and everything past it in the
@@ -232,7 +268,7 @@ states without error).
 Results
 -------
 
-.. list-table:: ``make model`` with the probe in the pipeline model (two threads, rumur v2025.02.02)
+.. list-table:: ``make model`` with the probe and the reuse path in the pipeline model (two threads, rumur v2025.02.02)
    :header-rows: 1
 
    * - model
@@ -243,16 +279,17 @@ Results
    * - message model
      - 645,366
      - 3,921,221
-     - 24 s
+     - 26 s
      - no error
    * - bank pipeline model
-     - 843,898
-     - 8,733,915
-     - 51 s
+     - 2,193,460
+     - 22,227,261
+     - 159 s
      - no error
 
-The target took 85 s in all, compiles included, and at most 170 MB of
-memory, most of it for compiling the generated C.
+The target took 198 s in all, compiles included, and at most 167 MB of
+memory, for compiling the message model's C. The pipeline model's verifier
+takes about 130 MB.
 
 Each model has been seen to fail on deliberately broken copies, which were
 kept only in a build folder. The traces and figures come from runs with one
@@ -335,6 +372,26 @@ differ between runs.
      - UPDATE in place of a sector that is not staged
      - UPDATE of zone 1 sector 0, then no request until it retires, FLUSH of zone 1, UPDATE of zone 0 sector 1 twice, the second taking the last free slot, then UPDATE of zone 0 sector 0 and no request. The cleanup of zone 1 reads its row in a cycle in which the UPDATE probes, and the UPDATE goes in place on sector 0's bit of zone 1
      - 49,261 states, 209,071 rules, 2.5 s
+   * - pipeline model: no held flag, so a superseded entry releases its slot while a newer entry reuses it
+     - slot free and held, or held twice
+     - UPDATE of zone 0 sector 0 twice and of zone 1 sector 0 twice, then no request. The first of zone 1 takes the last free slot (slot 1), and the second hits it with the prefetch queue empty and reuses slot 1. The drain of zone 1 releases slot 1 with the superseded entry while it writes slot 1 into the table
+     - 2,874 states, 9,123 rules, 0.2 s
+   * - pipeline model: the drain releases the table's old slot even when every drained entry of the sector reused its slot
+     - slot free and held, or held twice
+     - UPDATE of zone 0 sector 0 four times, then no request. The third takes the last free slot (slot 1). The fourth hits it with the prefetch queue empty in the read cycle of the drain that writes the second and third, and reuses slot 1. The fourth's own drain then releases the slot 1 that the table holds and writes slot 1 back
+     - 2,802 states, 8,945 rules, 0.1 s
+   * - pipeline model: the search hit is armed and accepted without the not-full check
+     - insert into a full in-flight table
+     - UPDATE of zone 0 sector 0, then no request until it retires, FLUSH of zone 0, then UPDATEs of zone 1 sector 0 back to back. With one free slot or none they take new slots and reuse them in turn until three are in flight, two of them reusing slot 1. The next is armed on its hit of slot 2 and accepted into the full table
+     - 939,060 states, 6,554,513 rules, 92 s
+   * - pipeline model: the armed cycle does not hold off the accept with a prefetched slot
+     - slot lost
+     - UPDATE of zone 0 sector 0, then no request until it retires, then three more of that sector. The third takes the last prefetched slot (slot 1) in the cycle in which the drain writes the second and releases slot 0. The fourth hits the third with the prefetch queue empty, and slot 0 is in the prefetch queue by the armed cycle. The UPDATE takes slot 0 and still enters with slot 1, so nothing names slot 0
+     - 16,294 states, 58,717 rules, 0.8 s
+   * - pipeline model: an insert with a new slot keeps the holds of the sector
+     - slot lost
+     - UPDATE of zone 0 sectors 0 and 1, then no request until they retire, FLUSH of zone 0, and from the completion on UPDATE of zone 1 sector 0 three times. The first takes the last prefetched slot (slot 1), the second hits it with the prefetch queue empty and reuses slot 1, and the third takes slot 0, which the cleanup has just released. The first entry stays held, so the drain releases slot 1 neither with it nor from the table, which had no entry
+     - 1,041,327 states, 7,566,316 rules, 106 s
    * - pipeline model: deadlock bound of 15 cycles
      - bank does not drain once requests stop
      - shows that the bounded deadlock check can fail
@@ -350,6 +407,19 @@ use the row. Each check therefore covers the other, and only the copy
 without both fails. Without the pop check the next UPDATE inherits the
 armed probe for one cycle, which keeps it off a prefetched slot in that
 cycle and, if the inherited bit is clear, stops it probing.
+
+Two copies of the reuse path pass as well. One arms the hit also for a
+flushing zone (2,193,460 states, 22,227,261 rules, 153 s with two threads,
+the same states as the model), because an UPDATE of a flushing zone is
+answered BUSY and popped in the cycle of its search. The other arms it also
+with the in-flight table full (2,352,976 states, 23,707,353 rules, 165 s).
+The accept checks the table again, so the hit stays armed with its slot
+until a place is free or the entry retires. Only the head inserts entries,
+so that slot is still the sector's newest when it is accepted. Only the
+copy that drops the check from the accept as well fails. A copy that fails
+on an armed hit that is not accepted runs without error (2,193,460 states,
+158 s), so with both checks in place an armed hit is always accepted in its
+armed cycle.
 
 Findings on the specification
 -----------------------------
@@ -459,8 +529,16 @@ stated in the specification or changed there.
 Bench cases
 -----------
 
-Each counterexample and each broken copy above becomes a testbench case.
-Every case checks that no two sectors ever share a slot, that every LOOKUP
+Each counterexample and each broken copy above becomes a testbench case,
+except the copies of the reuse path. Those were made again in the RTL and
+run through the top-level bench instead. The ``near_full`` run fails on the
+copy without the held flag, on the copy whose drain releases the table's old
+slot after reused entries, and on the copy whose armed cycle lets the
+normal accept through, each with a new slot still held by another sector.
+It passes the copy whose insert with a new slot keeps the holds, which loses
+a slot only when an UPDATE with a new slot follows a reuse while the older
+entry is still in flight, and no run makes that sequence. The pipeline
+model alone catches that copy. Every case checks that no two sectors ever share a slot, that every LOOKUP
 returns the newest accepted UPDATE, and that every FLUSH gets one accept
 and one FLUSH_DONE.
 

@@ -244,7 +244,7 @@ A bank serves 128 open zones (``zone[8:2]``) with these memories:
      - row ``slot[12:6]``, bit ``slot[5:0]``, 1 means allocated
    * - in-flight table
      - ``INFLIGHT_DEPTH`` entries in flops
-     - ``{zone, sector, slot, write tag}`` of accepted updates not yet written, with their age order
+     - ``{zone, sector, slot, write tag}`` of accepted updates not yet written, with their age order and a mark for an entry that reuses the slot of the entry it replaces
 
 The bank takes requests from its request queue (4 entries) strictly in order.
 
@@ -263,12 +263,22 @@ the same cycle. It waits while the in-flight table is full.
 
 A rewrite can find the prefetch queue empty while the bank still has free
 slots, because released slots take several cycles to come back (see
-*Allocator*). With the prefetch queue empty, the update reads
-its zone's row of the sector-valid bitmap, unless the cleanup reads the
-bitmap in that cycle. If in the next cycle the sector's bit is set and no
-in-flight entry names the sector, the sector is staged in the table and the
-update is served in place, even if a slot has reached the prefetch queue
-meanwhile. The check holds because only the update at the head inserts
+*Allocator*). With the prefetch queue empty, an update whose sector lane 0's
+search finds in the in-flight table enters the table again in the next
+cycle with that entry's slot and its own write tag, and is answered with
+that slot, even if a slot has reached the prefetch queue meanwhile. The new
+entry is marked as reusing its slot, and the entry that it replaces is held.
+Neither gives the slot back (see *Drain*). One sector rewritten over and
+over with one free slot, for example, takes the free slot at its first
+update, and every later update that finds the previous one still in flight
+reuses that slot.
+
+With the prefetch queue empty and no in-flight entry of the sector, the
+update reads its zone's row of the sector-valid bitmap, unless the cleanup
+reads the bitmap in that cycle. If in the next cycle the sector's bit is set
+and no in-flight entry names the sector, the sector is staged in the table
+and the update is served in place, even if a slot has reached the prefetch
+queue meanwhile. The check holds because only the update at the head inserts
 in-flight entries, a drain sets a sector's bit while its entry still names
 the sector, and only the cleanup of a flushing zone clears bits. An update
 whose bit is clear waits for a slot and reads the bitmap no more.
@@ -278,17 +288,17 @@ and the release path are empty, and then checks the free count again. If it
 is still zero, every slot is named by a table entry, so every sector of the
 bank is staged, and the update is served in place.
 
-An update served in place reads its table word, with a lookup's place in
-the table port priority, and in the next cycle writes the word back with
-its own sector's write tag replaced, keeping that sector's slot and every
-other sector. It is answered with the sector's present slot and its own
-write tag. It takes no in-flight entry and holds back no later request. A
-rewrite takes two table-port cycles on either path, so back-to-back
-rewrites run at one update every two cycles at every free count, a full
-bank included. An update of an unstaged sector that probed the bitmap asks
-for one table read that it does not use, since the bit decides only whether
-the read is taken. A slot that reaches the prefetch queue while such an
-update waits sends it down the normal path.
+An update served in place reads its table word, with a lookup's place in the
+table port priority, and in the next cycle writes the word back with its own
+sector's write tag replaced, keeping that sector's slot and every other
+sector. It is answered with the sector's present slot and its own write tag.
+It takes no in-flight entry and holds back no later request. A rewrite takes
+two cycles on every path, so back-to-back rewrites run at one update every
+two cycles at every free count, a full bank included, whatever the sequence
+of sectors. An update of an unstaged sector that probed the bitmap asks for
+one table read that it does not use, since the bit decides only whether the
+read is taken. A slot that reaches the prefetch queue while such an update
+waits sends it down the normal path.
 
 *FLUSH.* A zone that is flushing gets BUSY. Otherwise the bank marks the zone
 flushing, answers OK, and passes the zone and tag to the merge through its
@@ -327,9 +337,13 @@ drain, the cleanup, the in-place update and the reset clear load in their
 read cycle, so the read cycle's selection ends at one place and only the
 write cycle fans out to the four macros. All matched entries retire
 together. In the same cycle both sector-valid bitmaps get the written
-sectors' bits set by one masked write of the zone's row. Every old slot that
-the write overwrites goes to the free queue, and so does the slot of every
-superseded entry. The release path holds a release word of eight slot
+sectors' bits set by one masked write of the zone's row. The old slot that
+the write overwrites goes to the free queue if an entry of that sector in
+the drain took a new slot, since entries that reuse a slot write the slot
+that the table already holds. The slot of a superseded entry goes too,
+unless the entry reuses its slot or is held. An entry is held when an entry
+that reuses its slot replaces it, and no longer once an entry of its sector
+takes a new slot. The release path holds a release word of eight slot
 registers, loaded in the write cycle of a drain or cleanup, and a one-slot
 free-queue head that moves on every cycle. A superseded entry keeps its
 in-flight place until its slot has moved on. A drain or cleanup read is

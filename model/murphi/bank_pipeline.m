@@ -40,6 +40,9 @@ type
     lane: lane_t;
     slot: slot_t;
     wtag: wtag_t;
+    superseded: boolean;
+    reused: boolean;
+    held: boolean;
   end;
 
   op_t: enum { LOOKUP, UPDATE, FLUSH };
@@ -81,7 +84,9 @@ var
     pending: boolean;
     zone: zone_t;
     retire: array [0..INFLIGHT-1] of boolean;
+    release: array [0..INFLIGHT-1] of boolean;
     newest: array [lane_t] of 0..INFLIGHT;
+    capture: array [lane_t] of boolean;
   end;
 
   -- registered in the in-place read cycle
@@ -96,6 +101,12 @@ var
     armed: boolean;
     row: array [lane_t] of boolean;
     unstaged: boolean;
+  end;
+
+  -- lane 0 search hit of the head UPDATE, accepted on that slot in the next cycle
+  hit: record
+    armed: boolean;
+    slot: slot_t;
   end;
 
   -- allocator and release path
@@ -272,6 +283,11 @@ var
   flushing_start: array [zone_t] of boolean;
   head_update: boolean;
   head_hit: boolean;
+  head_slot: slot_t;
+  hit_ready: boolean;
+  update_accept: boolean;
+  hit_accept: boolean;
+  answer: slot_t;
   probing: boolean;
   cleanup_row_read: boolean;
 begin
@@ -294,16 +310,21 @@ begin
   -- lane 0 search of the in-flight table
   head_update := request.valid & request.op = UPDATE;
   head_hit := false;
+  undefine head_slot;
   if head_update then
     for i := 0 to INFLIGHT-1 do
       if i < inflight_count then
-        if inflight[i].zone = request.zone & inflight[i].lane = request.lane then
+        if inflight[i].zone = request.zone & inflight[i].lane = request.lane
+           & !inflight[i].superseded then
           head_hit := true;
+          head_slot := inflight[i].slot;
         end;
       end;
     end;
   end;
-  probing := head_update & prefetch_count = 0 & !probe.unstaged;
+  probing := head_update & prefetch_count = 0 & !probe.unstaged & !hit.armed;
+  hit_ready := head_update & prefetch_count = 0 & !flushing[request.zone]
+             & inflight_count < INFLIGHT & head_hit;
 
   -- in place with no free slot at all, or on an armed probe with the bit set
   -- An armed probe asks for the table port before its bit is looked at, so
@@ -312,7 +333,10 @@ begin
   in_place := false;
   staged := false;
   if head_update then
-    if !flushing[request.zone] & free_count = 0 & inflight_count = 0 & release_empty then
+    -- The bank registers the zero-count check, so it is never set in the cycle
+    -- after a search hit. The model decides in the cycle itself and must skip it.
+    if !flushing[request.zone] & free_count = 0 & inflight_count = 0 & release_empty
+       & !hit.armed then
       want_inplace := true;
       in_place := true;
     end;
@@ -412,19 +436,13 @@ begin
       error "drain write without the read data of its word";
     end;
     for i := 0 to INFLIGHT-1 do
-      if drain.retire[i] then
-        for l := 0 to LANES-1 do
-          if drain.newest[l] != i & inflight[i].lane = l then
-            release_slot(inflight[i].slot);
-          end;
-        end;
-      end;
+      if drain.release[i] then release_slot(inflight[i].slot); end;
     end;
     for l := 0 to LANES-1 do
       e := data.entries[l];
       if drain.newest[l] < INFLIGHT then
         alias n: inflight[drain.newest[l]] do
-          if e.valid then release_slot(e.slot); end;
+          if e.valid & drain.capture[l] then release_slot(e.slot); end;
           e.valid := true;
           e.slot := n.slot;
           e.wtag := n.wtag;
@@ -449,7 +467,9 @@ begin
     drain.pending := false;
     undefine drain.zone;
     undefine drain.retire;
+    undefine drain.release;
     undefine drain.newest;
+    undefine drain.capture;
   end;
 
   -- cleanup write: zero the word and release its slots in the same cycle
@@ -466,18 +486,33 @@ begin
     cleanup.write_pending := false;
   end;
 
-  -- drain read: match vector and newest entry of each sector
+  -- drain read: match vector, releases, and newest entry of each sector
+  -- The table's old slot goes back only if an entry of the sector took a new
+  -- slot, because a reusing entry writes the slot that the table holds.
   if grant = DRAIN_READ then
     z := inflight[0].zone;
     drain.pending := true;
     drain.zone := z;
-    for l := 0 to LANES-1 do drain.newest[l] := INFLIGHT; end;
+    for l := 0 to LANES-1 do
+      drain.newest[l] := INFLIGHT;
+      drain.capture[l] := false;
+    end;
     for i := 0 to INFLIGHT-1 do
       drain.retire[i] := false;
+      drain.release[i] := false;
       if i < inflight_count then
-        if inflight[i].zone = z then
-          drain.retire[i] := true;
-          drain.newest[inflight[i].lane] := i;
+        alias n: inflight[i] do
+          if n.zone = z then
+            drain.retire[i] := true;
+            drain.release[i] := n.superseded & !n.reused & !n.held;
+            if !n.reused then drain.capture[n.lane] := true; end;
+            if !n.superseded then
+              if drain.newest[n.lane] != INFLIGHT then
+                error "two current in-flight entries of one sector";
+              end;
+              drain.newest[n.lane] := i;
+            end;
+          end;
         end;
       end;
     end;
@@ -536,31 +571,67 @@ begin
   end;
 
   -- UPDATE and FLUSH at the head of the request queue
-  -- The write tag is 1 for an in-place UPDATE and 0 otherwise. That is all a
-  -- lookup needs to tell the rewritten entry from the one it replaces.
+  -- The write tag is 1 for an UPDATE that keeps its sector's slot (in place or
+  -- on a search hit) and 0 for one with a new slot. That is all a lookup needs
+  -- to tell the new entry from the one it replaces.
   if request.valid & request.op = UPDATE then
     z := request.zone;
+    update_accept := !flushing[z] & prefetch_count > 0 & inflight_start < INFLIGHT
+                   & !probe.armed & !hit.armed;
+    hit_accept := hit.armed & !flushing[z] & inflight_start < INFLIGHT;
     if flushing[z] then
       request_done := true;
     elsif grant = INPLACE_READ & in_place then
       request_done := true;
-    elsif !probe.armed & inflight_start < INFLIGHT & prefetch_count > 0 then
-      alias n: inflight[inflight_count] do
-        n.zone := z;
-        n.lane := request.lane;
-        n.slot := prefetch[0];
-        n.wtag := 0;
-        ghost[z][request.lane].valid := true;
-        ghost[z][request.lane].slot := n.slot;
-        ghost[z][request.lane].wtag := n.wtag;
+    elsif update_accept | hit_accept then
+      answer := (hit.armed ? hit.slot : prefetch[0]);
+      alias g: ghost[z][request.lane] do
+        if hit.armed then
+          if !g.valid | g.slot != answer then
+            error "UPDATE on a search hit answers a slot that is not its sector's newest";
+          end;
+        elsif exists y: zone_t do exists l: lane_t do
+                ghost[y][l].valid & ghost[y][l].slot = answer end end then
+          error "UPDATE with a new slot answers a slot that a sector holds";
+        end;
+        if inflight_count = INFLIGHT then error "insert into a full in-flight table"; end;
+
+        -- older entries of the sector
+        -- The entry whose slot is reused is held, so that its drain keeps the
+        -- slot. An insert with a new slot ends every hold of the sector.
+        for i := 0 to INFLIGHT-1 do
+          if i < inflight_count then
+            alias o: inflight[i] do
+              if o.zone = z & o.lane = request.lane then
+                o.held := hit.armed & (o.held | !o.superseded);
+                o.superseded := true;
+              end;
+            end;
+          end;
+        end;
+
+        alias n: inflight[inflight_count] do
+          n.zone := z;
+          n.lane := request.lane;
+          n.slot := answer;
+          n.wtag := (hit.armed ? 1 : 0);
+          n.superseded := false;
+          n.reused := hit.armed;
+          n.held := false;
+          g.valid := true;
+          g.slot := n.slot;
+          g.wtag := n.wtag;
+        end;
       end;
       inflight_count := inflight_count + 1;
-      free_count := free_count - 1;
-      for i := 0 to PREFETCH-2 do
-        if i + 1 < prefetch_count then prefetch[i] := prefetch[i+1]; end;
+      if update_accept then
+        free_count := free_count - 1;
+        for i := 0 to PREFETCH-2 do
+          if i + 1 < prefetch_count then prefetch[i] := prefetch[i+1]; end;
+        end;
+        undefine prefetch[prefetch_count-1];
+        prefetch_count := prefetch_count - 1;
       end;
-      undefine prefetch[prefetch_count-1];
-      prefetch_count := prefetch_count - 1;
       request_done := true;
     end;
   end;
@@ -714,6 +785,15 @@ begin
     undefine probe.row;
   end;
 
+  -- search hit armed for the next cycle, keeping the slot of the first hit
+  if hit_ready & !request_done then
+    if !hit.armed then hit.slot := head_slot; end;
+    hit.armed := true;
+  else
+    hit.armed := false;
+    undefine hit.slot;
+  end;
+
   -- next request from the front end
   if request_done then clear_request(); end;
   if c != 0 & !request.valid then load_request(c); end;
@@ -723,7 +803,7 @@ end;
 function quiescent(): boolean;
 begin
   return !request.valid & inflight_count = 0 & release_count = 0 & !drain.pending
-       & !inplace.pending & !probe.armed & !cleanup.active & forall z: zone_t do merge[z] = IDLE end;
+       & !inplace.pending & !probe.armed & !hit.armed & !cleanup.active & forall z: zone_t do merge[z] = IDLE end;
 end;
 
 ruleset c: input_t; target: target_t do
@@ -779,13 +859,17 @@ begin
   drain.pending := false;
   undefine drain.zone;
   undefine drain.retire;
+  undefine drain.release;
   undefine drain.newest;
+  undefine drain.capture;
   inplace.pending := false;
   undefine inplace.zone;
   undefine inplace.lane;
   probe.armed := false;
   undefine probe.row;
   probe.unstaged := false;
+  hit.armed := false;
+  undefine hit.slot;
 
   for k := 0 to SLOTS-1 do slot_bits[k] := (k = MISSING); end;
   alloc.pending := false;
@@ -808,7 +892,8 @@ begin
 end;
 
 
--- every slot is in exactly one place: bitmap, prefetch queue, free queue or held
+-- every slot is in exactly one place: bitmap, prefetch queue, free queue or
+-- named, where entries of one sector that share a slot count as one place
 
 function slots_consistent(): boolean;
 var
@@ -861,6 +946,15 @@ end;
 
 invariant "slot ownership"
   slots_consistent();
+
+-- exactly the newest in-flight entry of a sector is current
+invariant "superseded flags"
+  forall i: 0..INFLIGHT-1 do
+    i >= inflight_count
+    | inflight[i].superseded = exists j: 0..INFLIGHT-1 do
+        j > i & j < inflight_count & inflight[j].zone = inflight[i].zone
+        & inflight[j].lane = inflight[i].lane end
+  end;
 
 -- outside a flush the sector-valid bit is the table entry's valid bit
 invariant "sector-valid bitmap"

@@ -137,6 +137,7 @@ module zrwa_bank
   logic [5:0]             insert_sector;
   logic [12:0]            insert_slot;
   logic [1:0]             insert_wtag;
+  logic                   insert_reuse;
   logic                   inflight_full;
   logic                   inflight_empty;
   logic                   half_full;
@@ -146,6 +147,7 @@ module zrwa_bank
   logic [DEPTH-1:0]       drain_release;
   logic [7:0]             drain_sector_write;
   logic [7:0][14:0]       drain_sector_field;
+  logic [7:0]             drain_sector_capture;
   logic                   drain_write;
   logic [DEPTH-1:0]       retire_match;
   logic [DEPTH-1:0]       retire_release;
@@ -171,6 +173,7 @@ module zrwa_bank
     .insert_sector         (insert_sector),
     .insert_slot           (insert_slot),
     .insert_wtag           (insert_wtag),
+    .insert_reuse          (insert_reuse),
     .full                  (inflight_full),
     .empty                 (inflight_empty),
     .half_full             (half_full),
@@ -180,6 +183,7 @@ module zrwa_bank
     .drain_release         (drain_release),
     .drain_sector_write    (drain_sector_write),
     .drain_sector_field    (drain_sector_field),
+    .drain_sector_capture  (drain_sector_capture),
     .retire                (drain_write),
     .retire_match          (retire_match),
     .retire_release        (retire_release),
@@ -283,6 +287,7 @@ module zrwa_bank
     .insert_sector   (insert_sector),
     .insert_slot     (insert_slot),
     .insert_wtag     (insert_wtag),
+    .insert_reuse    (insert_reuse),
     .prefetch_valid  (prefetch_valid),
     .prefetch_slot   (prefetch_slot),
     .prefetch_take   (prefetch_take),
@@ -333,6 +338,7 @@ module zrwa_bank
     .match           (drain_match),
     .release_mask    (drain_release),
     .sector_write    (drain_sector_write),
+    .sector_capture  (drain_sector_capture),
     .write_half      (drain_write),
     .retire_match    (retire_match),
     .retire_release  (retire_release),

@@ -4,10 +4,11 @@
 // reaches the result register two edges after its request is taken. A LOOKUP
 // takes one table read for each word that its lanes name, and its lanes search
 // the in-flight table in the read cycle. An UPDATE takes a prefetched slot.
-// With the prefetch queue empty, a rewrite of a staged sector, or any UPDATE
-// of a bank with no free slot, reads its own word and writes it back in the
-// next cycle with its new write tag. A FLUSH marks its zone and starts the
-// merge.
+// With the prefetch queue empty, a rewrite of a sector that is still in flight
+// enters the in-flight table again with that entry's slot, and a rewrite of a
+// staged sector, or any UPDATE of a bank with no free slot, reads its own word
+// and writes it back in the next cycle with its new write tag. A FLUSH marks
+// its zone and starts the merge.
 module zrwa_bank_control
   import zrwa_pkg::*;
 (
@@ -38,6 +39,7 @@ module zrwa_bank_control
   output logic [5:0]        insert_sector,
   output logic [12:0]       insert_slot,
   output logic [1:0]        insert_wtag,
+  output logic              insert_reuse,
 
   // Slots
   input  logic              prefetch_valid,
@@ -104,6 +106,9 @@ module zrwa_bank_control
   logic             in_place_request;
   logic             probe_armed;
   logic             probe_unstaged;
+  logic             hit_armed;
+  logic [12:0]      hit_slot;
+  logic             hit_accept;
   logic             staged;
   logic             flush_busy;
   logic             flush_ok;
@@ -169,7 +174,13 @@ module zrwa_bank_control
   assign zone_flushing = flushing[lane_zone[0]];
 
   assign update_busy = is_update & zone_flushing;
-  assign update_accept = is_update & ~zone_flushing & prefetch_valid & ~inflight_full & ~probe_armed;
+  assign update_accept = is_update & ~zone_flushing & prefetch_valid & ~inflight_full & ~probe_armed & ~hit_armed;
+
+  // With the prefetch queue empty, a head UPDATE whose sector has an in-flight
+  // entry arms on the search and enters the table in the next cycle with that
+  // entry's slot. The new entry owns no slot, so neither the entry it replaces
+  // nor the table word that its drain overwrites gives that slot back.
+  assign hit_accept = hit_armed & is_update & ~zone_flushing & ~inflight_full;
   // With no free slot anywhere, every slot is named by the table. The check is
   // registered to keep the flushing flag and the counts off the table port
   // request. Only this update could fill the in-flight table meanwhile, and
@@ -188,7 +199,7 @@ module zrwa_bank_control
   // the in-place decision in the next cycle, but not to the table port
   // request, so an unstaged sector asks for one table read that it does not
   // use and then waits for a slot without probing again.
-  assign probe_request = active & is_update & ~prefetch_valid & ~probe_unstaged & ~(probe_armed & ~staged);
+  assign probe_request = active & is_update & ~prefetch_valid & ~probe_unstaged & ~(probe_armed & ~staged) & ~hit_armed;
   assign probe_zone = lane_zone[0];
   assign staged = probe_row[lane_sector[0]];
 
@@ -206,6 +217,7 @@ module zrwa_bank_control
                & ((is_lookup & lookup_grant)
                 | update_busy
                 | update_accept
+                | hit_accept
                 | (update_in_place & lookup_grant)
                 | flush_busy
                 | flush_ok);
@@ -223,10 +235,12 @@ module zrwa_bank_control
       in_place_armed <= 1'b0;
       probe_armed <= 1'b0;
       probe_unstaged <= 1'b0;
+      hit_armed <= 1'b0;
       stage_valid <= 1'b0;
     end else begin
       in_place_armed <= active & in_place_ready & ~pop;
       probe_armed <= probe_request & ~probe_block & ~zone_flushing & ~lane_hit[0] & ~pop;
+      hit_armed <= active & is_update & ~prefetch_valid & ~zone_flushing & ~inflight_full & lane_hit[0] & ~pop;
       if (pop) begin
         probe_unstaged <= 1'b0;
       end else if (probe_armed && !staged) begin
@@ -241,6 +255,12 @@ module zrwa_bank_control
     end
   end
 
+  always_ff @(posedge clk) begin
+    if (!hit_armed) begin
+      hit_slot <= lane_entry[0][12:0];
+    end
+  end
+
   // Search and request stage
   always_ff @(posedge clk) begin
     if (taken) begin
@@ -251,25 +271,26 @@ module zrwa_bank_control
         stage_mask <= serve;
         stage_hit <= lane_hit & serve;
       end else begin
-        stage_mask <= {3'b000, update_accept | update_in_place};
-        stage_hit <= {3'b000, update_accept};
+        stage_mask <= {3'b000, update_accept | hit_accept | update_in_place};
+        stage_hit <= {3'b000, update_accept | hit_accept};
       end
       for (int i = 0; i < 4; i++) begin
         stage_sector_low[i] <= head_lanes[13*i +: 3];
       end
       stage_entry[3:1] <= lane_entry[3:1];
-      stage_entry[0] <= is_update ? {head_wtag, prefetch_slot} : lane_entry[0];
+      stage_entry[0] <= is_update ? {head_wtag, insert_slot} : lane_entry[0];
       stage_wtag <= head_wtag;
     end
   end
 
   // In-flight entry. Fields go in before the flushing check is known.
-  assign insert_fields = active & is_update & prefetch_valid & ~inflight_full;
-  assign insert = prefetch_take;
+  assign insert_fields = active & is_update & (prefetch_valid | hit_armed) & ~inflight_full;
+  assign insert = prefetch_take | (active & hit_accept);
   assign insert_zone = lane_zone[0];
   assign insert_sector = lane_sector[0];
-  assign insert_slot = prefetch_slot;
+  assign insert_slot = hit_armed ? hit_slot : prefetch_slot;
   assign insert_wtag = head_wtag;
+  assign insert_reuse = hit_armed;
 
   // Result
   always_comb begin

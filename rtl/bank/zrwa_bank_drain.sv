@@ -16,6 +16,7 @@ module zrwa_bank_drain #(
   input  logic [DEPTH-1:0]  match,
   input  logic [DEPTH-1:0]  release_mask,
   input  logic [7:0]        sector_write,
+  input  logic [7:0]        sector_capture,
 
   // Write cycle
   output logic              write_half,
@@ -29,6 +30,7 @@ module zrwa_bank_drain #(
 
   logic [2:0] word;
   logic [7:0] written;
+  logic [7:0] captured;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -43,13 +45,15 @@ module zrwa_bank_drain #(
       retire_match <= match;
       retire_release <= release_mask;
       written <= sector_write;
+      captured <= sector_capture;
       bitmap_row <= key[9:3];
       word <= key[2:0];
     end
   end
 
-  // Every old slot that the write overwrites is released
-  assign capture_mask = written;
+  // Old slots that the write overwrites are released, except where every entry
+  // of the sector reused its slot
+  assign capture_mask = captured;
   assign bitmap_write = write_half;
 
   always_comb begin

@@ -6,6 +6,8 @@
 // the lookup search, the oldest entry and the newest entry of each sector in a
 // drained word are each one AND-OR level over the entries. A superseded entry
 // whose slot must be released stays behind until the allocator takes the slot.
+// An entry may reuse the slot of the entry it replaces, so only entries that
+// took a new slot ever give one back.
 module zrwa_bank_inflight #(
   parameter int DEPTH = 16
 ) (
@@ -27,6 +29,7 @@ module zrwa_bank_inflight #(
   input  logic [5:0]               insert_sector,
   input  logic [12:0]              insert_slot,
   input  logic [1:0]               insert_wtag,
+  input  logic                     insert_reuse,
   output logic                     full,
   output logic                     empty,
   output logic                     half_full,
@@ -38,6 +41,7 @@ module zrwa_bank_inflight #(
   output logic [DEPTH-1:0]         drain_release,
   output logic [7:0]               drain_sector_write,
   output logic [7:0][14:0]         drain_sector_field,
+  output logic [7:0]               drain_sector_capture,
 
   // Retirement in the write cycle
   input  logic                     retire,
@@ -57,6 +61,8 @@ module zrwa_bank_inflight #(
   logic [DEPTH-1:0]        pending;
   logic [DEPTH-1:0]        releasing;
   logic [DEPTH-1:0]        superseded;
+  logic [DEPTH-1:0]        held;
+  logic [DEPTH-1:0]        reused;
   logic [DEPTH-1:0][6:0]   entry_zone;
   logic [DEPTH-1:0][2:0]   entry_word;
   logic [DEPTH-1:0][2:0]   entry_low;
@@ -178,13 +184,16 @@ module zrwa_bank_inflight #(
     end
   end
 
-  // Superseded flags and the two matrices
+  // Superseded flags and the two matrices. A held entry's slot is still the
+  // sector's present slot, because the entry that replaced it reuses the slot.
   always_ff @(posedge clk) begin
     for (int e = 0; e < DEPTH; e++) begin
       if (write_onehot[e]) begin
         superseded[e] <= 1'b0;
+        held[e] <= 1'b0;
       end else if (insert && link_sector[e]) begin
         superseded[e] <= 1'b1;
+        held[e] <= insert_reuse & (held[e] | ~superseded[e]);
       end
     end
     for (int i = 0; i < DEPTH; i++) begin
@@ -203,7 +212,7 @@ module zrwa_bank_inflight #(
   // Entry fields, one clock gate per entry
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic        gated_clk;
-    logic [27:0] fields;
+    logic [28:0] fields;
 
     zrwa_clock_gate u_gate (
       .clk         (clk),
@@ -213,10 +222,10 @@ module zrwa_bank_inflight #(
     );
 
     always_ff @(posedge gated_clk) begin
-      fields <= {insert_zone, insert_sector, insert_slot, insert_wtag};
+      fields <= {insert_reuse, insert_zone, insert_sector, insert_slot, insert_wtag};
     end
 
-    assign {entry_zone[e], entry_word[e], entry_low[e], entry_slot[e], entry_wtag[e]} = fields;
+    assign {reused[e], entry_zone[e], entry_word[e], entry_low[e], entry_slot[e], entry_wtag[e]} = fields;
   end
 
   // Oldest pending entry
@@ -255,20 +264,25 @@ module zrwa_bank_inflight #(
     end
   end
 
-  // Newest entry of each sector in the drained word
+  // Newest entry of each sector in the drained word. The old slot in the table
+  // goes back only if an entry of the sector took a new slot, since entries that
+  // reuse a slot write the slot that the table already holds.
   always_comb begin
     for (int s = 0; s < 8; s++) begin
       logic [DEPTH-1:0] newest;
+      logic [DEPTH-1:0] fresh;
       for (int e = 0; e < DEPTH; e++) begin
         newest[e] = drain_match[e] & ~superseded[e] & (entry_low[e] == 3'(s));
+        fresh[e] = drain_match[e] & ~reused[e] & (entry_low[e] == 3'(s));
       end
       drain_sector_write[s] = |newest;
+      drain_sector_capture[s] = |fresh;
       drain_sector_field[s] = '0;
       for (int e = 0; e < DEPTH; e++) begin
         drain_sector_field[s] = drain_sector_field[s] | ({15{newest[e]}} & {entry_wtag[e], entry_slot[e]});
       end
     end
-    drain_release = drain_match & superseded;
+    drain_release = drain_match & superseded & ~reused & ~held;
   end
 
   // Lowest release entry
