@@ -703,8 +703,8 @@ A bank holds 6,460.8 um2 of macros. In the plan's 128 x 148 um outline
 cells, which is 22,000 cells at an average of 0.154 um2. The merge holds
 1,404.5 um2 of macros, and its 160 x 54.72 um outline (8,755 um2) at 50%
 leaves 2,973 um2, about 19,000 cells. The outlines are set from the placed
-netlists at the starting utilization. A bank is 128.256 x 145.728 um
-(18,690.1 um2), at which its placement starts at 52.0%. The
+netlists at the starting utilization. A bank is 128.256 x 147.648 um
+(18,936.7 um2), at which its placement starts at 52.1%. The
 merge's netlist came out at a quarter of its estimate, and its outline is
 87.936 x 54.72 um (4,811.9 um2), at which its placement starts at 50.1%.
 Revision B keeps the width and is 51.072 um tall. The die is 548.736 x
@@ -713,15 +713,14 @@ Revision B keeps the width and is 51.072 um tall. The die is 548.736 x
 Die and floorplan
 ~~~~~~~~~~~~~~~~~
 
-From north to south the die holds a 1.92 um strip along the north edge, the
-bank row, the spine (11.904 um) and the south band (54.72 um, with a 4.032 um
-channel under the merge for the south port buffers). The merge sits at the
-east end of the band, under bank 3 and flush with the east edge. West of it
-the band is one open area of about 460 x 70 um for the top's own logic. The
-banks keep their y origin when their height follows their netlist, because
-the spine between them and the band may not grow past the 12 um channel
-limit, so the strip takes the rest of the die's height. It holds rows of the
-top and the top's own power grid.
+From north to south the die holds the bank row, the spine (11.904 um) and
+the south band (54.72 um, with a 4.032 um channel under the merge for the
+south port buffers). The merge sits at the east end of the band, under bank
+3 and flush with the east edge. West of it the band is one open area of
+about 460 x 70 um for the top's own logic. The banks keep their y origin
+when their height follows their netlist, because the spine between them and
+the band may not grow past the 12 um channel limit. A bank lower than the
+die's bank row leaves a strip of top rows along the north edge.
 
 .. list-table::
    :header-rows: 1
@@ -731,10 +730,10 @@ top and the top's own power grid.
      - y (um)
    * - ``u_bank_0`` to ``u_bank_2``
      - 0, 140.16, 280.32 (width 128.256, channels 11.904)
-     - 70.656 to 216.384
+     - 70.656 to 218.304
    * - ``u_bank_3``, mirrored
      - 420.456 to 548.712
-     - 70.656 to 216.384
+     - 70.656 to 218.304
    * - spine
      - 0 to 548.736
      - 58.752 to 70.656
@@ -966,11 +965,15 @@ branch, twig and a buffer beside the pin above an SRAM clock pin; root,
 branch, clock gate and leaf above a gated flip-flop, or root, clock gate,
 twig and leaf where the gate drives more than two leaves. A leaf holds at
 most 24 sinks within 30 um (50 um behind a clock gate), a twig at most
-8 leaves within 40 um, a branch at most 8 twigs or gates within 80 um; each
+8 leaves within 40 um, a branch at most 8 twigs or gates within 80 um
+(120 um in the bank); each
 group is found by halving its set along the longer side, and its buffer sits
 at its centre. Each clock gate is sized for its leaves. The leaves are then
 balanced by delay cells: every leaf that reaches its sinks more than 25 ps
-before the latest leaf gets one more in front of it, until none does.
+before the latest leaf gets one more in front of it, until none does. On
+the bank's routed and extracted wires, the physical ECO gives every buffer
+and clock gate above a sink later than 255 ps at SS its SLVT flavour, and
+such a clock gate the largest drive.
 
 The ``core_clk`` trunk runs from the east pin along the spine, with a stage
 about every 80 um and one at each bank's clock pin west of the blocked

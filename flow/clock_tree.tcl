@@ -141,7 +141,12 @@ proc build_level_tree {clock_net sram_clocks {with_root 1}} {
   set twig_count 8
   set twig_span [expr {40 * $dbu}]
   set branch_count 8
-  set branch_span [expr {80 * $dbu}]
+  # The bank's branches may be wider. At 80 um, the bank whose in-flight
+  # table reuses slots took 11 branches over the whole die, the tree's
+  # wire-length repair put a buffer on the root net, and its SRAMs were
+  # reached at 290.8 ps against 258.5 ps before; at 120 um it took 6
+  # branches and 265.8 ps (trials of the clock tree stage)
+  set branch_span [expr {($::env(LEVEL) eq "zrwa_bank" ? 120 : 80) * $dbu}]
   # At the top every branch is a feed of the trunk with a delay chain of its
   # own, and with this at 2 the return queues' 32 entry gates (three leaves
   # each) took 32 branches of their own, 42 in all (a trial of the top's

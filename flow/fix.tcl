@@ -280,6 +280,79 @@ foreach net $clock_nets {
 }
 puts "fix: $split clock leaves split"
 
+# 2a. Late clock sinks of the bank. The specification's clock budget puts the
+# bank's latest sink at most 260 ps behind its pin at SS, and the flat top
+# counts on it: the rewrite-rate run's bank reached its in-flight entry
+# registers at up to 303 ps, and the flat top at 623.4 ps against 600. Every
+# buffer above a sink later than 255 ps takes its SLVT flavour, which has the
+# same footprint and pins. A clock gate there becomes an SLVT ICGx5: the
+# entry gates were sized for two leaves, and the leaf splits of the patch
+# stage and of this one hang more buffers on them. (Leaves of 12 sinks
+# within 30 um behind the bank's gates, a trial of the clock tree stage,
+# gave six leaves a gate and a mean arrival of 289.2 ps against 242.6 ps.)
+proc clock_cells_above {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|ICG)} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend cells $driver
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+  return $cells
+}
+if {$::env(LEVEL) eq "zrwa_bank"} {
+  set late_limit 255.0
+  set late 0
+  set latest 0.0
+  set slow_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|fake)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set arrival [get_property [sta::find_pin [iterm_key $iterm]] arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      if {$arrival > $late_limit} {
+        incr late
+        foreach cell [clock_cells_above $iterm] {
+          dict set slow_cells [$cell getName] $cell
+        }
+      }
+    }
+  }
+  set swaps 0
+  foreach cell [dict values $slow_cells] {
+    set name [[$cell getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} fast]} {
+      continue
+    }
+    regsub {^ICGx[0-9]+_} $fast {ICGx5_} fast
+    set master [[ord::get_db] findMaster $fast]
+    if {$master ne "NULL"} {
+      $cell swapMaster $master
+      incr swaps
+    }
+  }
+  set after 0.0
+  foreach pin [all_registers -clock_pins] {
+    set after [expr {max($after, [get_property $pin arrival_max_rise])}]
+  }
+  puts "fix: $late clock sinks later than $late_limit ps at SS (latest [format %.1f $latest] ps);\
+    $swaps clock cells above them swapped to SLVT, latest register now [format %.1f $after] ps"
+}
+
 # 2b. Port registers far from the mean clock arrival. Signoff holds the
 # registers on port paths within 5% of the period (53.3 ps) of the mean
 # arrival at every corner; revision B's u_spine.walk_east[73] sat 63.8 ps
@@ -720,11 +793,20 @@ hold_cells
 repair_timing -hold -hold_margin 10 -setup_margin 20 -max_buffer_percent 2
 report_state repaired
 
-# Legal places for new and resized cells alone
+# Legal places for new and resized cells alone. A cell that only changed
+# flavour keeps its place and its wires, since the kit's LVT, RVT and SLVT
+# cells share footprint and pins.
+proc footprint {master_name} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master_name {} name
+  return $name
+}
+proc same_footprint {before inst} {
+  return [expr {[footprint [lindex $before 0]] eq [footprint [[$inst getMaster] getName]]}]
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before_cells $name] && [lindex [dict get $before_cells $name] 0] eq [[$inst getMaster] getName]
+  if {[dict exists $before_cells $name] && [same_footprint [dict get $before_cells $name] $inst]
       && [$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
@@ -740,11 +822,17 @@ check_placement -verbose
 # changed. Their nets lose their wires and are routed again; every other
 # wire stays.
 set changed_cells 0
+set flavour_swaps 0
 set dirty [dict create]
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
   if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+    continue
+  }
+  if {[dict exists $before_cells $name] && [same_footprint [dict get $before_cells $name] $inst]
+      && [lrange [dict get $before_cells $name] 1 end] eq [lrange $now 1 end]} {
+    incr flavour_swaps
     continue
   }
   incr changed_cells
@@ -769,7 +857,8 @@ foreach name [dict keys $dirty] {
     incr removed
   }
 }
-puts "fix: $changed_cells cells new, resized or moved; [dict size $dirty] nets changed, $removed of them had wires"
+puts "fix: $changed_cells cells new, resized or moved, $flavour_swaps of another flavour in place;\
+  [dict size $dirty] nets changed, $removed of them had wires"
 global_route -end_incremental -congestion_report_file $::env(OUT)/congestion.rpt
 
 # Wires that the global router took off besides the changed nets' (the

@@ -170,14 +170,13 @@ build/%/fix6/fix6.odb: build/%/fix5/fix5.odb $(FIX_SCRIPTS)
 # resizes refused for their pin shapes; the pass repairs it with new cells
 # and wires (flat-setup run).
 zrwa_merge-b.final_from = fix
-# The bank's comes from its second physical ECO pass. The patch stage's
-# hold repair, timed on ideal wires, leaves setup misses that the timing ECO
-# cannot close (-69.5 ps at SS in the rewrite-rate run), and the first pass
-# repairs them on the extracted wires (+7.0 ps). That pass also splits slow
-# clock leaves, but its new wires left leaf g56 at 70.4 ps of clock slew at
-# TT (five pins over signoff's 60 ps); the second pass split it again, and
-# the worst clock pin reads 48.9 ps.
-zrwa_bank.final_from = fix2
+# The bank's comes from its first physical ECO pass. The patch stage's hold
+# repair, timed on ideal wires, leaves setup misses that the timing ECO
+# cannot close (-38.7 ps at SS in the slot-reuse run), and the pass repairs
+# them on the extracted wires. It also takes the clock cells above late
+# sinks to SLVT (flow/fix.tcl). The rewrite-rate run's bank needed a second
+# pass for a clock leaf over signoff's slew limit at TT.
+zrwa_bank.final_from = fix
 final_from = $(or $(FINAL_FROM),$($(1).final_from),$(if $(filter zrwa_top,$(call level_of,$(1))),fix2,eco))
 build/%/final/final.odb: build/%/$$(call final_from,$$*)/$$(call final_from,$$*).odb flow/final.tcl
 	$(call stage_recipe,$*,final)

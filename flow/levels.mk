@@ -1,10 +1,11 @@
 # Outlines (um), signal routing layers and placement density of every build.
 # Partition origins in the top and their outlines stay on the 0.192 um period.
 
-# The bank's height follows its netlist: 52.0% at the start of placement
-# after the rewrite-rate repair, against 51.0% at 147.648 um. Its y origin in
-# the top stays, and the top's rows take the strip above it.
-zrwa_bank.die = 128.256 145.728
+# The bank's height follows its netlist at 52% at the start of placement:
+# 145.728 um after the rewrite-rate repair (52.0%), and 147.648 um once the
+# in-flight table reuses slots (52.8% at 145.728 um). Its y origin in the top
+# stays, and the top's rows take any strip above it.
+zrwa_bank.die = 128.256 147.648
 zrwa_bank.layers = M2 M6
 zrwa_bank.density = 0.60
 
