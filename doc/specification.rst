@@ -972,8 +972,8 @@ at its centre. Each clock gate is sized for its leaves. The leaves are then
 balanced by delay cells: every leaf that reaches its sinks more than 25 ps
 before the latest leaf gets one more in front of it, until none does. On
 the bank's routed and extracted wires, the physical ECO gives every buffer
-and clock gate above a sink later than 255 ps at SS its SLVT flavour, and
-such a clock gate the largest drive.
+and clock gate above a sink later than 255 ps at SS its SLVT flavour, which
+keeps every cell's place and wires.
 
 The ``core_clk`` trunk runs from the east pin along the spine, with a stage
 about every 80 um and one at each bank's clock pin west of the blocked

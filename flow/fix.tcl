@@ -74,6 +74,78 @@ proc report_state {label} {
 }
 report_state before
 
+# Late clock sinks of the bank. The specification's clock budget puts the
+# bank's latest sink at most 260 ps behind its pin at SS, and the flat top
+# counts on it: the rewrite-rate run's bank reached its in-flight entry
+# registers at up to 303 ps, and the flat top at 623.4 ps against 600. Every
+# buffer and clock gate above a sink later than 255 ps takes its SLVT
+# flavour, which has the same footprint and pins, so every wire stays. The
+# swaps come ahead of the incremental global routing, which would otherwise
+# take the wires of every net on a swapped cell: done inside it (with the
+# gates made ICGx5), they sent 382 clock nets to the detailed router, which
+# left a leaf at 254 ps of slew at TT (the slot-reuse run's first bank).
+proc clock_cells_above {iterm} {
+  set cells {}
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^(BUF|HB|ICG)} [[$driver getMaster] getName]]} {
+      break
+    }
+    lappend cells $driver
+    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
+    set net [$input getNet]
+  }
+  return $cells
+}
+if {$::env(LEVEL) eq "zrwa_bank"} {
+  set late_limit 255.0
+  set late 0
+  set latest 0.0
+  set slow_cells [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF|fake)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
+        continue
+      }
+      set arrival [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] arrival_max_rise]
+      set latest [expr {max($latest, $arrival)}]
+      if {$arrival > $late_limit} {
+        incr late
+        foreach cell [clock_cells_above $iterm] {
+          dict set slow_cells [$cell getName] $cell
+        }
+      }
+    }
+  }
+  set swaps 0
+  foreach cell [dict values $slow_cells] {
+    set name [[$cell getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} fast]} {
+      continue
+    }
+    set master [[ord::get_db] findMaster $fast]
+    if {$master ne "NULL"} {
+      $cell swapMaster $master
+      incr swaps
+    }
+  }
+  set after 0.0
+  foreach pin [all_registers -clock_pins] {
+    set after [expr {max($after, [get_property $pin arrival_max_rise])}]
+  }
+  puts "fix: $late clock sinks later than $late_limit ps at SS (latest [format %.1f $latest] ps);\
+    $swaps clock cells above them swapped to SLVT, latest register now [format %.1f $after] ps"
+}
+
 # The database as routed: every cell's master and place, every net's pins,
 # and every routed net's wire length, to find what the repairs touched and
 # to show afterwards which wires the router changed
@@ -279,79 +351,6 @@ foreach net $clock_nets {
   incr split
 }
 puts "fix: $split clock leaves split"
-
-# 2a. Late clock sinks of the bank. The specification's clock budget puts the
-# bank's latest sink at most 260 ps behind its pin at SS, and the flat top
-# counts on it: the rewrite-rate run's bank reached its in-flight entry
-# registers at up to 303 ps, and the flat top at 623.4 ps against 600. Every
-# buffer above a sink later than 255 ps takes its SLVT flavour, which has the
-# same footprint and pins. A clock gate there becomes an SLVT ICGx5: the
-# entry gates were sized for two leaves, and the leaf splits of the patch
-# stage and of this one hang more buffers on them. (Leaves of 12 sinks
-# within 30 um behind the bank's gates, a trial of the clock tree stage,
-# gave six leaves a gate and a mean arrival of 289.2 ps against 242.6 ps.)
-proc clock_cells_above {iterm} {
-  set cells {}
-  set net [$iterm getNet]
-  for {set depth 0} {$depth < 20 && $net ne "NULL"} {incr depth} {
-    set driver ""
-    foreach candidate [$net getITerms] {
-      if {[$candidate isOutputSignal]} {
-        set driver [$candidate getInst]
-      }
-    }
-    if {$driver eq "" || ![regexp {^(BUF|HB|ICG)} [[$driver getMaster] getName]]} {
-      break
-    }
-    lappend cells $driver
-    set input [$driver findITerm [expr {[string match ICG* [[$driver getMaster] getName]] ? "CLK" : "A"}]]
-    set net [$input getNet]
-  }
-  return $cells
-}
-if {$::env(LEVEL) eq "zrwa_bank"} {
-  set late_limit 255.0
-  set late 0
-  set latest 0.0
-  set slow_cells [dict create]
-  foreach inst [$block getInsts] {
-    if {![regexp {^(SDF|DFF|fake)} [[$inst getMaster] getName]]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "CLOCK"} {
-        continue
-      }
-      set arrival [get_property [sta::find_pin [iterm_key $iterm]] arrival_max_rise]
-      set latest [expr {max($latest, $arrival)}]
-      if {$arrival > $late_limit} {
-        incr late
-        foreach cell [clock_cells_above $iterm] {
-          dict set slow_cells [$cell getName] $cell
-        }
-      }
-    }
-  }
-  set swaps 0
-  foreach cell [dict values $slow_cells] {
-    set name [[$cell getMaster] getName]
-    if {![regsub {_ASAP7_75t_[LR]$} $name {_ASAP7_75t_SL} fast]} {
-      continue
-    }
-    regsub {^ICGx[0-9]+_} $fast {ICGx5_} fast
-    set master [[ord::get_db] findMaster $fast]
-    if {$master ne "NULL"} {
-      $cell swapMaster $master
-      incr swaps
-    }
-  }
-  set after 0.0
-  foreach pin [all_registers -clock_pins] {
-    set after [expr {max($after, [get_property $pin arrival_max_rise])}]
-  }
-  puts "fix: $late clock sinks later than $late_limit ps at SS (latest [format %.1f $latest] ps);\
-    $swaps clock cells above them swapped to SLVT, latest register now [format %.1f $after] ps"
-}
 
 # 2b. Port registers far from the mean clock arrival. Signoff holds the
 # registers on port paths within 5% of the period (53.3 ps) of the mean

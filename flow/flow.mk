@@ -170,13 +170,14 @@ build/%/fix6/fix6.odb: build/%/fix5/fix5.odb $(FIX_SCRIPTS)
 # resizes refused for their pin shapes; the pass repairs it with new cells
 # and wires (flat-setup run).
 zrwa_merge-b.final_from = fix
-# The bank's comes from its first physical ECO pass. The patch stage's hold
+# The bank's comes from its second physical ECO pass. The patch stage's hold
 # repair, timed on ideal wires, leaves setup misses that the timing ECO
-# cannot close (-38.7 ps at SS in the slot-reuse run), and the pass repairs
-# them on the extracted wires. It also takes the clock cells above late
-# sinks to SLVT (flow/fix.tcl). The rewrite-rate run's bank needed a second
-# pass for a clock leaf over signoff's slew limit at TT.
-zrwa_bank.final_from = fix
+# cannot close (-38.7 ps at SS in the slot-reuse run), and the first pass
+# repairs them on the extracted wires; it also takes the clock cells above
+# late sinks to SLVT (flow/fix.tcl). Its new wires left one scan input at
+# -7.4 ps of hold at FF (u_control.stage_busy), which the second pass
+# repairs (three cells new or resized, six nets routed again).
+zrwa_bank.final_from = fix2
 final_from = $(or $(FINAL_FROM),$($(1).final_from),$(if $(filter zrwa_top,$(call level_of,$(1))),fix2,eco))
 build/%/final/final.odb: build/%/$$(call final_from,$$*)/$$(call final_from,$$*).odb flow/final.tcl
 	$(call stage_recipe,$*,final)
