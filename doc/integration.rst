@@ -110,14 +110,14 @@ of their mean.
 ========  ========  ==============  ==============================  =========================
 revision  clock     port registers  mean arrival SS / TT / FF (ps)  largest offset at SS (ps)
 ========  ========  ==============  ==============================  =========================
-A         core_clk  366             520.4 / 404.4 / 340.2           35.3 (limit 53.3)
-A         axi_clk   65              519.9 / 384.8 / 305.8           not read
-B         core_clk  366             499.7 / 387.6 / 325.6           39.1 (limit 53.3)
-B         axi_clk   65              497.5 / 368.4 / 293.2           not read
+A         core_clk  366             541.2 / 418.4 / 350.5           40.7 (limit 53.3)
+A         axi_clk   65              538.6 / 397.6 / 316.2           not read
+B         core_clk  366             541.3 / 417.3 / 348.6           41.1 (limit 53.3)
+B         axi_clk   65              538.3 / 397.3 / 316.2           not read
 ========  ========  ==============  ==============================  =========================
 
 The means and core_clk's largest offsets are the figures of each top's
-signoff run in the rewrite-rate run (``clock_arrival_*`` and
+signoff run in the slot-reuse run (``clock_arrival_*`` and
 ``port_skew_ns`` in its report, the largest offset over the corners); the
 register counts are from the response-path run's report, not read again.
 For example, a command processor register clocked at 492.2 ps at SS had
@@ -129,9 +129,9 @@ partitions' included, and chose a bank register 12.7 ps later on the
 flat-setup run's top A).
 The plan is about 550 ps for the core domain, with every sink under 600 ps
 and within 100 ps of the others (the specification, section Clock
-insertion); the flat clock check of the rewrite-rate run read 623.4 ps of
-insertion at SS on revision A and 601.7 ps on B, over the plan at the
-banks' gated in-flight entry registers, and the chip's trees should be matched
+insertion); the flat clock check of the slot-reuse run read 637.4 ps of
+insertion at SS on revision A and 637.8 ps on B, over the plan at the
+banks' in-flight entry registers, and the chip's trees should be matched
 to the hand-off's timing reports, not to this table.
 
 Resets
@@ -206,15 +206,16 @@ Static IR drop is limited to 3% per rail, shared as 1% inside a partition and
 ==============  =====  =====================================================  ==========
 level           share  measured                                               run
 ==============  =====  =====================================================  ==========
-``zrwa_bank``   1%     0.83%                                                  rewrite-rate
+``zrwa_bank``   1%     0.75%                                                  slot-reuse
 ``zrwa_merge``  1%     A 0.55%, B 0.39%                                       RTL-repair
-``zrwa_top``    2%     A 1.72% (12.1 mV), B 1.80% (12.6 mV), the worse rail   rewrite-rate
-whole block     3%     at most 2.63% (bank and top added)                     rewrite-rate
+``zrwa_top``    2%     A 1.74% (12.2 mV), B 1.76% (12.3 mV), the worse rail   slot-reuse
+whole block     3%     at most 2.51% (bank and top added)                     slot-reuse
 ==============  =====  =====================================================  ==========
 
-The worst points of the rewrite-rate run's tops were not located. The
-block drew 137.74 mW (A) and 137.66 mW (B) on the bench's workload in the
-rewrite-rate run's top signoff runs, 132.2 mW of B's in the partitions.
+The worst points of the slot-reuse run's tops were not located. The
+block drew 139.24 mW (A) and 139.19 mW (B) on the bench's workload in the
+slot-reuse run's top signoff runs, the partitions counted with their own
+runs.
 
 Revisions
 ---------

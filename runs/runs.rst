@@ -887,3 +887,63 @@ Each run has a record of its own, named as the run.
      - clean
      - 13,566 (synthesis)
      - not measured
+   * - slot-reuse
+     - ``zrwa_bank``
+     - final stage from the first physical ECO pass, with the SLVT swaps inside the incremental global routing and the entry gates made ICGx5; full signoff run stopped after slack, clocks and electrical failed (a clock leaf at 253.9 ps of slew at TT, hold -78.4 ps at FF)
+     - -29.1
+     - not recorded
+     - -78.4
+     - 0
+     - not run
+     - 19,493 (synthesis)
+     - 52.1% at the start
+   * - slot-reuse
+     - ``zrwa_bank``
+     - final stage from the first physical ECO pass, the SLVT swaps ahead of the routing; full signoff run stopped after its slack check failed (one scan input at -7.4 ps of hold at FF), every other finished check passed, drc among them
+     - +7.6 (flow)
+     - 0
+     - -7.4
+     - 0
+     - clean
+     - 19,493 (synthesis)
+     - 52.1% at the start
+   * - slot-reuse
+     - ``zrwa_bank``
+     - final stage from the second physical ECO pass; full signoff run (SIGNOFF PASS)
+     - +6.4
+     - 0
+     - +11.3
+     - 0
+     - clean
+     - 19,493 (synthesis)
+     - 52.1% at the start
+   * - slot-reuse
+     - ``zrwa_merge-a``, ``zrwa_merge-b``
+     - the RTL-repair run's layouts; full signoff runs made again on the current RTL (SIGNOFF PASS)
+     - +6.4, +1.7
+     - 0
+     - +19.7, +6.9
+     - 0
+     - clean
+     - 5,253 (synthesis)
+     - 50.2%, 53.7% at the start
+   * - slot-reuse
+     - ``zrwa_top-a``
+     - from floorplan on the bank's first views; final stage from the second physical ECO pass; full signoff run (SIGNOFF PASS, the second run: the first was stopped once the merges' runs were found older than the RTL); flat setup (-6.5 ps at SS) and clock insertion (637.4 ps at SS) miss
+     - +9.2
+     - 0
+     - +9.3
+     - 0
+     - clean
+     - 13,566 (synthesis)
+     - not measured
+   * - slot-reuse
+     - ``zrwa_top-b``
+     - from floorplan on the bank's first views; final stage from the second physical ECO pass; full signoff run (SIGNOFF PASS, the second run: the first failed only ``levels`` on the merges' runs older than the RTL); flat clock insertion misses (637.8 ps at SS)
+     - +4.6
+     - 0
+     - +9.9
+     - 0
+     - clean
+     - 13,566 (synthesis)
+     - not measured

@@ -4,18 +4,18 @@ zrwa_bank,bench_full_bank_updates_per_kcycle,500
 zrwa_bank,bench_lookup_latency_cycles,8
 zrwa_bank,bench_lookups_per_kcycle,4000
 zrwa_bank,bench_near_full_updates_per_kcycle,499
-zrwa_bank,cell_area_um2,3397.14
-zrwa_bank,core_area_um2,18369.7
-zrwa_bank,die_area_um2,18690.5
+zrwa_bank,cell_area_um2,3519.32
+zrwa_bank,core_area_um2,18610.1
+zrwa_bank,die_area_um2,18936.7
 zrwa_bank,excepted_endpoints,0
 zrwa_bank,exceptions,4
-zrwa_bank,hold_slack_ns,0.013979
+zrwa_bank,hold_slack_ns,0.011261
 zrwa_bank,period_ns,1.06665
-zrwa_bank,power_mw,31.4239
-zrwa_bank,setup_slack_ns,0.006937
-zrwa_bank,synth_cells,18534
-zrwa_bank,timed_endpoints,14080
-zrwa_bank,wire_length_um,265887
+zrwa_bank,power_mw,31.7914
+zrwa_bank,setup_slack_ns,0.00644
+zrwa_bank,synth_cells,19493
+zrwa_bank,timed_endpoints,14360
+zrwa_bank,wire_length_um,270682
 zrwa_merge-a,bench_bank_updates_per_kcycle,971
 zrwa_merge-a,bench_full_bank_updates_per_kcycle,500
 zrwa_merge-a,bench_lookup_latency_cycles,8
@@ -55,34 +55,34 @@ zrwa_top-a,bench_full_bank_updates_per_kcycle,500
 zrwa_top-a,bench_lookup_latency_cycles,8
 zrwa_top-a,bench_lookups_per_kcycle,4000
 zrwa_top-a,bench_near_full_updates_per_kcycle,499
-zrwa_top-a,cell_area_um2,3835.87
+zrwa_top-a,cell_area_um2,3863.92
 zrwa_top-a,core_area_um2,118876
 zrwa_top-a,die_area_um2,119791
 zrwa_top-a,excepted_endpoints,28
 zrwa_top-a,exceptions,8
-zrwa_top-a,hold_slack_ns,0.018061
+zrwa_top-a,hold_slack_ns,0.009317
 zrwa_top-a,max_delays_ns,1.0667
 zrwa_top-a,period_ns,1.06665
-zrwa_top-a,power_mw,137.736
-zrwa_top-a,setup_slack_ns,0.004446
+zrwa_top-a,power_mw,139.241
+zrwa_top-a,setup_slack_ns,0.009224
 zrwa_top-a,synth_cells,13566
 zrwa_top-a,timed_endpoints,19120
-zrwa_top-a,wire_length_um,417688
+zrwa_top-a,wire_length_um,417557
 zrwa_top-b,bench_bank_updates_per_kcycle,971
 zrwa_top-b,bench_full_bank_updates_per_kcycle,500
 zrwa_top-b,bench_lookup_latency_cycles,8
 zrwa_top-b,bench_lookups_per_kcycle,4000
 zrwa_top-b,bench_near_full_updates_per_kcycle,499
-zrwa_top-b,cell_area_um2,3833.29
+zrwa_top-b,cell_area_um2,3868.39
 zrwa_top-b,core_area_um2,116954
 zrwa_top-b,die_area_um2,117789
 zrwa_top-b,excepted_endpoints,28
 zrwa_top-b,exceptions,8
-zrwa_top-b,hold_slack_ns,0.01412
+zrwa_top-b,hold_slack_ns,0.009863
 zrwa_top-b,max_delays_ns,1.0667
 zrwa_top-b,period_ns,1.06665
-zrwa_top-b,power_mw,137.665
-zrwa_top-b,setup_slack_ns,0.009724
+zrwa_top-b,power_mw,139.191
+zrwa_top-b,setup_slack_ns,0.004626
 zrwa_top-b,synth_cells,13566
 zrwa_top-b,timed_endpoints,19120
-zrwa_top-b,wire_length_um,414722
+zrwa_top-b,wire_length_um,415728

@@ -8,49 +8,52 @@ ASAP7 at 937.5 MHz as a top level with four identical hardened bank
 partitions and a merge partition, 30 SRAMs in all, in two revisions (B gives
 a 3.648 um strip of the south edge away).
 
-![Routed top level, revision A (rewrite-rate run)](runs/pictures/zrwa_top-a-final-rewrite-rate.png)
+![Routed top level, revision A (slot-reuse run)](runs/pictures/zrwa_top-a-final-slot-reuse.png)
 
-The RTL was last mended for a failing test of the bench (the rewrite-rate
-run, `runs/rewrite-rate.rst`): a bank whose prefetch queue runs empty now
-serves a rewrite of a staged sector in place, so a bank with one or two
-free slots takes one rewrite every two cycles (499 per 1,000 cycles at
-every free count from 8 down to 1, against 200 with one free slot and 400
-with two before). The bank's outline was made 1.92 um lower so that its
-placement starts at the specification's 52%, and the bank and both tops
-were laid out again on it. The merges are the RTL-repair run's layouts,
-signed off again. All five layouts sign off by the machine's `signoff` command
-(`SIGNOFF PASS`), and `runs/signoff.csv` holds their figures. Both
+The RTL was last mended for a failing test of the bench (the slot-reuse
+run, `runs/slot-reuse.rst`): a rewrite that finds the prefetch queue empty
+while its sector's previous UPDATE is still in the in-flight table now
+reuses that entry's slot, so a bank takes rewrites of one sector over and
+over at one every two cycles with one or two free slots (499 per 1,000
+cycles or more at every free count from 8 down to 1 for random sectors, one
+sector and two in turn, against 400 for one sector with one or two free
+slots before). The bank was laid out again at 147.648 um, where its
+placement starts at 52.1%, with a clock tree whose late branches take SLVT
+cells, and both tops on it. The merges are the RTL-repair run's layouts,
+signed off again on the current RTL. All five layouts sign off by the
+machine's `signoff` command (`SIGNOFF PASS`), and `runs/signoff.csv` holds
+their figures. Both
 revisions pass the project's own checks but two: flat clock insertion at
-SS (core_clk 623.4 ps on A and 601.7 ps on B, against 600 ps, at the banks'
-gated in-flight entry registers) and revision B's flat setup (-1.1 ps at
-one endpoint). The bank's starting utilization, which missed in the RTL-repair run,
-now passes (52.0%). The design is therefore **not signed off** (the open
-items).
+SS (core_clk 637.4 ps on A and 637.8 ps on B, against 600 ps; every sink
+of the chip came about 22 ps later than in the last run, because the tops'
+clock tree stage read an earlier write of the bank's views) and revision
+A's flat setup (-6.5 ps at one path into a bank's `req_valid` hold
+buffer). The design is therefore **not signed off** (the open items).
 
 ## Targets and results
 
 Figures from the full `signoff run` of each layout of record, all of the
-rewrite-rate run (`runs/rewrite-rate.rst`), unless the row says otherwise.
+slot-reuse run (`runs/slot-reuse.rst`), unless the row says otherwise.
 `runs/signoff.csv` holds the figures of those runs, and the earlier runs'
 records hold the figures of the layouts built from earlier RTL or outlines.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | lookups per 1,000 cycles | at least 3,990 | 4,000 | bench `workload` |
-| updates per 1,000 cycles in one bank | at least 495 | 971 from an empty bank, 499 with 8 to 1 free slots (the slowest 1,000 cycles of all), 500 on a full bank | bench `workload`, `near_full` and `full_bank` |
+| updates per 1,000 cycles in one bank | at least 495 | 971 from an empty bank, 499 with 8 to 1 free slots for random sectors, one sector over and over and two in turn (the slowest 1,000 cycles of all 24 streams), 500 on a full bank | bench `workload`, `near_full` and `full_bank` |
 | lookup latency without contention | at most 8 cycles | 8 | bench `workload` |
-| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level (mutants: bank 93.3% and 75%, merge 90% and 95%, top 90% and 80%) | `make function` |
-| core clock at SS, setup | 0 ps | bank +6.9, merge A +6.4, merge B +1.7, top A +4.4, top B +9.7 | |
-| hold at SS and FF | 0 ps | bank +14.0, merge A +19.7, merge B +6.9, top A +18.1, top B +14.1 | |
-| clock slew at TT | 60 ps | bank 48.9, merge A 25.0, merge B 34.9, top A 46.3, top B 52.6 | |
-| port skew at the port registers | 53.3 ps | bank 14.2, merge A 24.7, merge B 28.5, top A 35.3, top B 39.1 (largest over the corners) | |
-| flat insertion, skew | 600 ps, 100 ps | **A misses: core_clk 623.4 ps at SS** (405.6 ps at FF), skew 89.6 and 80.1 ps, axi_clk 558.7 ps; **B misses: core_clk 601.7 ps at SS** (391.3 ps at FF), skew 87.4 and 83.3 ps, axi_clk 533.5 ps | `make checks REVISION=a|b` |
-| flat setup and hold | 0 ps | A passes: setup +4.4 ps at SS in the functional mode, hold +14.7 ps at FF, every mode and corner; **B misses setup by 1.1 ps at SS** (one endpoint), hold +9.9 ps at SS | `make checks REVISION=a|b` |
-| static IR drop | 3% per rail: 2% at the top, 1% in a partition | bank 0.83%, merge A 0.55%, merge B 0.39%, top A 1.72%, top B 1.80% | |
-| power on the workload | none | bank 31.42 mW, merge A 6.55 mW, merge B 6.54 mW; chip 137.74 mW (A), 137.66 mW (B), the partitions counted with their own runs | |
-| SLVT share | at most 25% of cells | 3.9% of the chip on each revision (A: bank 4.1%, merge A 3.8%, top A 3.0%) | `make checks REVISION=a|b` |
-| starting utilization | bank 52%, merge 50% (B 54%) | bank 52.0%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b` |
-| outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,690.5, 4,811.9 (B 4,491.1), 119,791 | |
+| coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level (mutants: bank 90% and 75%, merge 90% and 95%, top 90% and 80%) | `make function` |
+| core clock at SS, setup | 0 ps | bank +6.4, merge A +6.4, merge B +1.7, top A +9.2, top B +4.6 | |
+| hold at SS and FF | 0 ps | bank +11.3, merge A +19.7, merge B +6.9, top A +9.3, top B +9.9 | |
+| clock slew at TT | 60 ps | bank 53.0, merge A 25.0, merge B 34.9, top A 44.6, top B 50.2 | |
+| port skew at the port registers | 53.3 ps | bank 16.7, merge A 24.7, merge B 28.5, top A 40.7, top B 41.1 (largest over the corners) | |
+| flat insertion, skew | 600 ps, 100 ps | **A misses: core_clk 637.4 ps at SS** (429.9 ps at FF), skew 79.2 and 94.2 ps, axi_clk 580.3 ps; **B misses: core_clk 637.8 ps at SS** (426.3 ps at FF), skew 80.9 and 87.7 ps, axi_clk 578.9 ps | `make checks REVISION=a|b` |
+| flat setup and hold | 0 ps | **A misses setup by 6.5 ps at SS** (one path, TNS -6.8 ps), hold +8.5 ps at SS; B passes: setup +1.2 ps at SS in the functional mode, hold +9.0 ps at SS, every mode and corner | `make checks REVISION=a|b` |
+| static IR drop | 3% per rail: 2% at the top, 1% in a partition | bank 0.75%, merge A 0.55%, merge B 0.39%, top A 1.74%, top B 1.76% | |
+| power on the workload | none | bank 31.79 mW, merge A 6.55 mW, merge B 6.54 mW; chip 139.24 mW (A), 139.19 mW (B), the partitions counted with their own runs | |
+| SLVT share | at most 25% of cells | 4.3% of the chip on each revision (A: bank 4.7%, merge A 3.8%, top A 2.9%) | `make checks REVISION=a|b` |
+| starting utilization | bank 52%, merge 50% (B 54%) | bank 52.1%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a|b` |
+| outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,936.7, 4,811.9 (B 4,491.1), 119,791 | |
 | DRC, LVS, equivalence | clean | clean at every level (DRC 0 in the deck's sampled windows on each top, which signoff draws) | |
 | full signoff run | `SIGNOFF PASS` | every level: bank, merge A, merge B, top A, top B | |
 | kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order | `make check-kept-pins`; `make check-kept-pins-faults` (input-repeater run) |
@@ -58,25 +61,30 @@ records hold the figures of the layouts built from earlier RTL or outlines.
 ## Open items
 
 Every miss stands in `signoff/pending` with its figure and cause, and the
-rewrite-rate record gives the paths:
+slot-reuse record gives the paths:
 
-- `clock_tree`: flat core_clk insertion at SS is 623.4 ps on revision A and
-  601.7 ps on B, against 600 ps. Every sink over the limit is an in-flight
-  entry register of a bank behind its entry's clock gate; the bank laid out
-  again on its smaller outline brings those gated branches later than the
-  RTL-repair run's bank did (574.3 ps at most). A bank tree that brings them
-  earlier needs a new bank layout and both tops again.
-- `flat_timing`: revision B's flat setup at SS is -1.1 ps at one endpoint,
-  `command_data[55]` into bank 2's `head_valid` through the hold buffer
-  that the bank's flow put on its `req_valid` input; the top's own signoff
-  run, on the bank's timing view, meets the pin. Revision A passes.
+- `clock_tree`: flat core_clk insertion at SS is 637.4 ps on revision A and
+  637.8 ps on B, against 600 ps (1,976 and 1,971 sinks over), latest at bank
+  3's in-flight entry registers. The bank's own tree now nearly meets its
+  budget (latest sink about 264 ps against 260 ps, spread 52.7 ps), but the tops' clock
+  tree stage read the views of the bank's first, faulty physical ECO
+  version, which were written over while the tops ran, and targeted the
+  top's registers about 30 ps later than the rewrite-rate run did; the
+  whole chip came about 22 ps later. The mend is the tops built again from
+  their clock tree stage on the final bank views.
+- `flat_timing`: revision A's flat setup at SS is -6.5 ps at one path,
+  `command_data[125]` into bank 3's `head_valid` through the hold buffer
+  (102.8 ps) that the bank's flow put on its `req_valid` input; the top's
+  own signoff run, on the bank's timing view, meets the pin. Revision B
+  passes (+1.2 ps). A path of the same kind missed on B in the rewrite-rate
+  run.
 - The design is therefore **not signed off**: the machine's signoff passes
   at every level, but two of the project's own flat checks miss.
-- This run built the bank and both tops from synthesis stage by stage, not
-  as one `make signoff`; the bank's physical ECO ran at 4 threads and the
-  rest of the bank and the tops at 6, and the detailed router's result
-  depends on the count, so a `make signoff` at one `FLOW_THREADS` may not
-  repeat these layouts exactly. `signoff run --release` was not run (it
+- This run built the bank and both tops stage by stage, not as one `make
+  signoff`, all at 6 threads; the tops' early stages read an earlier write
+  of the bank's views, so make would build the tops again. The merges'
+  layouts are those of the RTL-repair run, and their full signoff runs were
+  made again in this run on the current RTL. `signoff run --release` was not run (it
   admits no open item), and no release has been made.
 - The hand-off views (`make handoff`) were not built again for these
   layouts, and the integration notes' figures that name earlier runs stay
@@ -103,7 +111,7 @@ empty.
 
 The RTL is frozen at commit 128d48d (the specification, section RTL
 freeze). From then on a change to the RTL needs a reason from a report, a
-review finding or a failing test, named in its commit. Nine changes have
+review finding or a failing test, named in its commit. Ten changes have
 been made since: the spine's flush-start selection is registered (a
 -180.6 ps bank-to-bank path in flat timing), the bank's drain loads its
 insert fields into one register set (setup -109.3 ps at signoff), the
@@ -126,7 +134,11 @@ failing test of the bench as well (rewrite-rate run): an UPDATE that finds
 the prefetch queue empty reads its sector's bit in the sector-valid
 bitmap and, if the sector is staged and not in flight, is served in place
 (a bank with one free slot took one rewrite every five cycles, with two
-free slots two; commits 6807ad7 and 7532c9a).
+free slots two; commits 6807ad7 and 7532c9a). The tenth mends another failing test of
+the bench (slot-reuse run): a rewrite that finds the prefetch queue empty
+while its sector's previous UPDATE is still in the in-flight table reuses
+that entry's slot (one sector rewritten over and over took two rewrites
+every five cycles with one or two free slots; commit 7c85762).
 
 ## Layout of the repository
 
@@ -178,8 +190,8 @@ its last commit (`flow/restore_dates.py`), so that a run stopped by the end
 of a working session goes on in a later checkout of the same commits with
 the build folder kept: make keeps each stage made since and makes again
 only what a later commit changed.
-The rewrite-rate run built the bank and both tops from synthesis stage by
-stage and ran these steps one at a time (`runs/rewrite-rate.rst`); no
+The slot-reuse run built the bank and both tops from synthesis stage by
+stage and ran these steps one at a time (`runs/slot-reuse.rst`); no
 single `make signoff` from a clean checkout has run end to end. The stages can be
 run one at a time:
 
