@@ -82,7 +82,23 @@ proc arrival {pin_name} {
   return $value
 }
 
-# Mean late arrival over the top's own flip-flops of one clock
+# The response register's sinks, which stand a set offset after the
+# register mean (delay_gate_branch below): gate, sinks and offset in ps. No
+# mean that sets a target counts them. Counted in their register branch's
+# mean, they made that branch the latest feed, and every other feed was
+# delayed to it: on revision B, where the gate hangs from a branch of 93
+# sinks, most of them the response register's, the global-route balance set
+# its target 40 ps later than its first reading and the timing ECO's trim
+# another 55 ps, and the top's registers read 586.0 to 622.2 ps at SS in
+# the clean-build run (485.5 ps at the earliest on revision A, whose gate
+# hangs from a branch of 423 sinks).
+set ::response_branch {u_response.u_data_gate.u_icg rsp_data* 40.0}
+proc offset_sink {name} {
+  return [string match [lindex $::response_branch 1] $name]
+}
+
+# Mean late arrival over the top's own flip-flops of one clock, the
+# response register's left out
 proc register_mean {{clock core_clk}} {
   set total 0.0
   set count 0
@@ -91,6 +107,9 @@ proc register_mean {{clock core_clk}} {
   # 4,224 flip-flops in this mean up to the closure run
   foreach pin [all_registers -clock $clock -clock_pins] {
     if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      continue
+    }
+    if {[offset_sink [get_full_name $pin]]} {
       continue
     }
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -266,22 +285,35 @@ proc tree_sink_pins {net} {
   }]
 }
 
-# Mean late arrival over the flip-flops of one register branch
+# Mean late arrival over the flip-flops of one register branch, the
+# response register's left out; a branch of none but those counts them less
+# their offset
 proc branch_mean {net} {
   set total 0.0
   set count 0
+  set offset_total 0.0
+  set offset_count 0
   foreach name [tree_sink_pins $net] {
     set pin [sta::find_pin $name]
     if {$pin eq ""} {
       error "no timing pin $name"
     }
-    set total [expr {$total + [get_property $pin arrival_max_rise]}]
-    incr count
+    set value [get_property $pin arrival_max_rise]
+    if {[offset_sink [get_full_name $pin]]} {
+      set offset_total [expr {$offset_total + $value - [lindex $::response_branch 2]}]
+      incr offset_count
+    } else {
+      set total [expr {$total + $value}]
+      incr count
+    }
   }
-  if {$count == 0} {
+  if {$count > 0} {
+    return [expr {$total / $count}]
+  }
+  if {$offset_count == 0} {
     error "no flip-flop under [$net getName]"
   }
-  return [expr {$total / $count}]
+  return [expr {$offset_total / $offset_count}]
 }
 
 # Each feed's arrival and its target: T is set by the feed that comes latest

@@ -99,7 +99,7 @@ if {$::env(LEVEL) eq "zrwa_top"} {
   # The response register 40 ps after the register mean (flow/clock_top.tcl),
   # here already so that every repair sees it
   estimate_parasitics -placement
-  delay_gate_branch u_response.u_data_gate.u_icg {rsp_data*} 40.0 8.0
+  delay_gate_branch {*}$::response_branch 8.0
   detailed_placement
 }
 estimate_parasitics -placement

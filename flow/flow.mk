@@ -92,13 +92,15 @@ mkdir -p $(@D)
 $(call flow_env,$(1)) CORNERS="$(ROUTE_CORNERS)" FROM=$(call final_from,$(1)) OUT=$(@D) openroad -no_splash -exit -log $(@D)/$(2).log flow/$(2).tcl \
   > $(@D)/$(2).out 2>&1 || { tail -5 $(@D)/$(2).out; exit 1; }
 endef
-build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl flow/clock_tree.tcl flow/port_skew.tcl
+# The top's clock stages read its trunk and feeds' procedures
+top_clock = $(if $(filter zrwa_top,$(call level_of,$(1))),flow/clock_top.tcl)
+build/%/cts/cts.odb: build/%/place/place.odb flow/cts.tcl flow/clock_tree.tcl flow/port_skew.tcl $$(call top_clock,$$*)
 	$(call stage_recipe,$*,cts)
 # Global routing: clock leaves on the tree, the repair rounds, clock leaves
 # again on their result
 leaves_recipe = $(call flow_env,$(1)) CORNERS="$(ROUTE_CORNERS)" OUT=$(@D) LEAVES_NAME=$(2) LEAVES_FROM=$(3) \
   LEAVES_TO=$(4) openroad -no_splash -exit -log $(@D)/leaves_$(2).log flow/leaves.tcl > /dev/null
-build/%/grt/grt.odb: build/%/cts/cts.odb flow/leaves.tcl flow/grt.tcl flow/grt_settings.tcl flow/clock_leaves.tcl
+build/%/grt/grt.odb: build/%/cts/cts.odb flow/leaves.tcl flow/grt.tcl flow/grt_settings.tcl flow/clock_leaves.tcl $$(call top_clock,$$*)
 	mkdir -p $(@D)
 	$(call leaves_recipe,$*,first,build/$*/cts/cts.odb,$(@D)/leaves.odb)
 	$(call stage_recipe,$*,grt)
@@ -108,9 +110,9 @@ build/%/route/route.odb: build/%/grt/grt.odb flow/route.tcl
 # Patch: repairs that need new cells or drive strengths on the routed
 # database, routed again incrementally; then the ECO's flavour swaps, which
 # need no new wire
-build/%/patch/patch.odb: build/%/route/route.odb flow/patch.tcl flow/clock_top.tcl flow/clock_leaves.tcl
+build/%/patch/patch.odb: build/%/route/route.odb flow/patch.tcl flow/clock_leaves.tcl $$(call top_clock,$$*)
 	$(call stage_recipe,$*,patch)
-build/%/eco/eco.odb: build/%/patch/patch.odb flow/eco.tcl flow/eco_apply.tcl
+build/%/eco/eco.odb: build/%/patch/patch.odb flow/eco.tcl flow/eco_apply.tcl $$(call top_clock,$$*)
 	$(call stage_recipe,$*,eco)
 	$(call flow_env,$*) OUT=$(@D) openroad -no_splash -exit -log $(@D)/eco_apply.log flow/eco_apply.tcl > /dev/null
 # The top's physical ECO: the repairs that need new cells (flow/fix.tcl),

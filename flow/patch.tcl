@@ -238,7 +238,7 @@ if {$is_top} {
   }
   balance_feeds [recover_feeds] 12.0 ""
   # The response register 40 ps after the register mean (flow/clock_top.tcl)
-  delay_gate_branch u_response.u_data_gate.u_icg {rsp_data*} 40.0 8.0
+  delay_gate_branch {*}$::response_branch 8.0
 }
 
 # Slew and load, then setup, then hold, each on the extracted wires
