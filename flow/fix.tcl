@@ -763,8 +763,15 @@ foreach inst [$block getInsts] {
 puts "fix: $repeated partition inputs given $repeaters repeaters; $unrepeated lost theirs"
 
 # 3. Slew and load on the extracted wires (long partition outputs: the walk
-# data from bank 0's pins into the spine's OR, 399.6 ps at SS on revision A)
+# data from bank 0's pins into the spine's OR, 399.6 ps at SS on revision A),
+# the top's scan controls free as in the patch stage (flow/patch.tcl)
+if {$is_top} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_design -slew_margin 10 -cap_margin 10 {*}[wire_length_args]
+if {$is_top} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 
 # 4. Setup where a path misses, then hold, as in the patch stage
 proc worst_setup_slack {} {

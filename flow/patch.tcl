@@ -241,8 +241,19 @@ if {$is_top} {
   delay_gate_branch {*}$::response_branch 8.0
 }
 
-# Slew and load, then setup, then hold, each on the extracted wires
+# Slew and load, then setup, then hold, each on the extracted wires. The
+# top's scan controls are held at 0 by the functional SDC, and the resizer
+# skips a constant net, so their nets are repaired with them free: the
+# clean-build run's top B kept scan_en's net, from a placement repeater to
+# 34 scan-input gates across the die, at 339.8 ps of slew at SS in its
+# signoff run (limit 320).
+if {$is_top} {
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
 repair_design -slew_margin 10 -cap_margin 10 {*}[wire_length_args]
+if {$is_top} {
+  set_case_analysis 0 [get_ports {scan_en test_mode}]
+}
 # 15 ps of setup margin for the new detailed route, whose wires and clock
 # leaves differ from the old ones: revision B's merge repaired fdn_ready into
 # fls_ready from -14.2 ps to +8.3 ps here with a margin of 5 ps (pin swaps
