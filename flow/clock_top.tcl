@@ -82,19 +82,35 @@ proc arrival {pin_name} {
   return $value
 }
 
-# The response register's sinks, which stand a set offset after the
-# register mean (delay_gate_branch below): gate, sinks and offset in ps. No
-# mean that sets a target counts them. Counted in their register branch's
-# mean, they made that branch the latest feed, and every other feed was
-# delayed to it: on revision B, where the gate hangs from a branch of 93
-# sinks, most of them the response register's, the global-route balance set
-# its target 40 ps later than its first reading and the timing ECO's trim
-# another 55 ps, and the top's registers read 586.0 to 622.2 ps at SS in
-# the clean-build run (485.5 ps at the earliest on revision A, whose gate
-# hangs from a branch of 423 sinks).
-set ::response_branch {u_response.u_data_gate.u_icg rsp_data* 40.0}
-proc offset_sink {name} {
-  return [string match [lindex $::response_branch 1] $name]
+# The response register's gated branch, which stands a set offset after the
+# register mean (delay_gate_branch below): its clock gate and the offset in
+# ps. No mean that sets a target counts the gate's sinks (the response data
+# and opcode registers). Counted in their register branch's mean, they made
+# that branch the latest feed, and every other feed was delayed to it: on
+# revision B, where the gate hangs from a branch of 93 sinks, 89 of them the
+# gate's, the global-route balance set its target 40 ps later than its
+# first reading and the timing ECO's trim another 55 ps, and the top's
+# registers read 586.0 to 622.2 ps at SS in the clean-build run (485.5 ps at
+# the earliest on revision A, whose gate hangs from a branch of 423 sinks).
+set ::response_branch {u_response.u_data_gate.u_icg 40.0}
+# The gate's sinks: a dict of full name to timing pin
+proc offset_sinks {} {
+  set gate [$::block findInst [lindex $::response_branch 0]]
+  if {$gate eq "NULL"} {
+    error "no clock gate [lindex $::response_branch 0]"
+  }
+  set sinks [dict create]
+  foreach name [tree_sink_pins [[$gate findITerm GCLK] getNet]] {
+    set pin [sta::find_pin $name]
+    if {$pin eq ""} {
+      error "no timing pin $name"
+    }
+    dict set sinks [get_full_name $pin] $pin
+  }
+  if {![dict size $sinks]} {
+    error "no flip-flop under [lindex $::response_branch 0]"
+  }
+  return $sinks
 }
 
 # Mean late arrival over the top's own flip-flops of one clock, the
@@ -102,6 +118,7 @@ proc offset_sink {name} {
 proc register_mean {{clock core_clk}} {
   set total 0.0
   set count 0
+  set offset [offset_sinks]
   # The cell's master from the timing graph: a name read back into the
   # database misses wherever it holds an escaped bracket, which left 22 of
   # 4,224 flip-flops in this mean up to the closure run
@@ -109,7 +126,7 @@ proc register_mean {{clock core_clk}} {
     if {![regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
       continue
     }
-    if {[offset_sink [get_full_name $pin]]} {
+    if {[dict exists $offset [get_full_name $pin]]} {
       continue
     }
     set total [expr {$total + [get_property $pin arrival_max_rise]}]
@@ -293,14 +310,15 @@ proc branch_mean {net} {
   set count 0
   set offset_total 0.0
   set offset_count 0
+  set offset [offset_sinks]
   foreach name [tree_sink_pins $net] {
     set pin [sta::find_pin $name]
     if {$pin eq ""} {
       error "no timing pin $name"
     }
     set value [get_property $pin arrival_max_rise]
-    if {[offset_sink [get_full_name $pin]]} {
-      set offset_total [expr {$offset_total + $value - [lindex $::response_branch 2]}]
+    if {[dict exists $offset [get_full_name $pin]]} {
+      set offset_total [expr {$offset_total + $value - [lindex $::response_branch 1]}]
       incr offset_count
     } else {
       set total [expr {$total + $value}]
@@ -518,20 +536,9 @@ proc recover_feeds {} {
 # skew after the derates. The response register is a port register, which
 # signoff holds within 53.3 ps of the port registers' mean, so the offset
 # stays well inside that.
-proc delay_gate_branch {gate sink_pattern offset tolerance} {
-  set sinks {}
-  foreach pin [all_registers -clock core_clk -clock_pins] {
-    if {[string match $sink_pattern [get_full_name $pin]]} {
-      lappend sinks $pin
-    }
-  }
-  if {![llength $sinks]} {
-    error "no clock pin matches $sink_pattern"
-  }
+proc delay_gate_branch {gate offset tolerance} {
+  set sinks [dict values [offset_sinks]]
   set inst [$::block findInst $gate]
-  if {$inst eq "NULL"} {
-    error "no clock gate $gate"
-  }
   set target [expr {[register_mean] + $offset}]
   lassign [$inst getLocation] x y
   set place [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
