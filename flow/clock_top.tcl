@@ -436,8 +436,9 @@ proc feed_chain {net} {
 # which keep every wire (flow/eco.tcl): a feed early on its target takes one
 # slower cell (SLVT to LVT to RVT) a round, one late on it one faster cell,
 # until each is within the tolerance or has no cell left to swap. The
-# targets are those of the first reading and stay: read again each round,
-# the latest feed set them, a swap that overshot its target raised every
+# targets are those of the first reading, at the median feed (below), and
+# stay: read again each round, the latest feed set them, a swap that
+# overshot its target raised every
 # target, and the clock-tree run's top A chased them from 347.4 to 490.5 ps
 # at the banks' pins in 30 rounds (207 swaps; its banks then stood at 354.5
 # to 450.4 ps at SS, where they had read 327.3 to 341.4 ps before the
@@ -447,6 +448,18 @@ proc trim_feeds {feeds tolerance} {
   set order {SL L R}
   set swaps 0
   set fixed [feed_targets $feeds]
+  # The targets go down to the median feed's: set by the latest feed, they
+  # made every other feed slower where the latest alone could be made
+  # faster. On revision B's patch-stage database (the response-branch run's
+  # first build) the latest feed stood 14.7 ps after the median; with the
+  # targets at the latest, 40 swaps took every feed to it, and with them at
+  # the median, 10 swaps took every feed within 4 ps of theirs.
+  set lags [lsort -real [lmap {name pair} $fixed {expr {[lindex $pair 0] - [lindex $pair 1]}}]]
+  set median [lindex $lags [expr {[llength $lags] / 2}]]
+  dict for {name pair} $fixed {
+    dict set fixed $name [list [lindex $pair 0] [expr {[lindex $pair 1] + $median}]]
+  }
+  puts [format "clock top: targets %.1f ps below the latest feed's" [expr {-$median}]]
   set settled [dict create]
   for {set round 0} {$round < 30} {incr round} {
     set now [feed_targets $feeds]
