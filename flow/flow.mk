@@ -32,7 +32,7 @@ flow_env = LEVEL=$(call level_of,$(1)) REVISION=$(call revision_of,$(1)) DESIGN=
   SDC=constraints/$(call level_of,$(1)).func.sdc OVERFLOW="$($(1).overflow)" ROUTE_PASSES="$($(1).route_passes)" GRT_REPAIR="$($(1).grt_repair)" \
   PLACE_MARGIN=$(or $($(1).place_margin),10)
 
-.PHONY: synth floorplan place timing cts grt route patch eco fix fix2 final gds abstract picture check-floorplan check-floorplan-faults fix3 fix4 fix5 fix6 \
+.PHONY: synth floorplan place timing cts grt route patch eco fix fix2 final gds abstract picture check-floorplan check-floorplan-faults \
   check-floorplan-top-faults
 synth: build/$(DESIGN)/synth/synth.v
 floorplan: build/$(DESIGN)/floorplan/floorplan.odb
@@ -45,10 +45,6 @@ patch: build/$(DESIGN)/patch/patch.odb
 eco: build/$(DESIGN)/eco/eco.odb
 fix: build/$(DESIGN)/fix/fix.odb
 fix2: build/$(DESIGN)/fix2/fix2.odb
-fix3: build/$(DESIGN)/fix3/fix3.odb
-fix4: build/$(DESIGN)/fix4/fix4.odb
-fix5: build/$(DESIGN)/fix5/fix5.odb
-fix6: build/$(DESIGN)/fix6/fix6.odb
 final: build/$(DESIGN)/final/final.odb
 gds: build/$(DESIGN)/final/final.gds
 abstract: build/$(DESIGN)/abstract/$(LEVEL).lef
@@ -150,17 +146,6 @@ build/%/fix/fix.odb: build/%/eco/eco.odb $(FIX_SCRIPTS)
 	$(call fix_recipe,$*,eco,build/$*/eco/eco.odb)
 build/%/fix2/fix2.odb: build/%/fix/fix.odb $(FIX_SCRIPTS)
 	$(call fix_recipe,$*,fix,build/$*/fix/fix.odb)
-# Further passes of the same stage (fix3 to fix6), each on the one before;
-# no final stage uses them now (runs/clean-build.rst tells of a third pass
-# of top B, and runs/input-repeaters.rst of earlier ones).
-build/%/fix3/fix3.odb: build/%/fix2/fix2.odb $(FIX_SCRIPTS)
-	$(call fix_recipe,$*,fix2,build/$*/fix2/fix2.odb)
-build/%/fix4/fix4.odb: build/%/fix3/fix3.odb $(FIX_SCRIPTS)
-	$(call fix_recipe,$*,fix3,build/$*/fix3/fix3.odb)
-build/%/fix5/fix5.odb: build/%/fix4/fix4.odb $(FIX_SCRIPTS)
-	$(call fix_recipe,$*,fix4,build/$*/fix4/fix4.odb)
-build/%/fix6/fix6.odb: build/%/fix5/fix5.odb $(FIX_SCRIPTS)
-	$(call fix_recipe,$*,fix5,build/$*/fix5/fix5.odb)
 # The final database comes from the physical ECO's second pass at the top and
 # from the timing ECO at the partitions (or, with FINAL_FROM=route, from the
 # routed database itself). In the rewrite-rate run each top's first pass
