@@ -977,3 +977,43 @@ Each run has a record of its own, named as the run.
      - clean
      - 13,566 (synthesis)
      - not measured
+   * - response-branch
+     - ``zrwa_bank``, ``zrwa_merge-a``, ``zrwa_merge-b``
+     - built by ``make signoff`` into an empty build folder; the clean-build run's layouts again, full signoff runs (SIGNOFF PASS)
+     - +6.4, +6.4, +1.7
+     - 0
+     - +11.3, +19.7, +6.9
+     - 0
+     - clean
+     - 19,493 and 5,253 (synthesis)
+     - 52.1%, 50.2%, 53.7% at the start
+   * - response-branch
+     - ``zrwa_top-a``
+     - built by ``make signoff`` with the response gate's sinks out of the feeds' means, the scan controls free in the slew repairs and the trim at the median feed; full signoff run SIGNOFF FAIL (electrical: slew 352.4 ps at one pin); every own check passes (flat setup +5.2 ps, core_clk insertion 572.6 ps at SS, skew 96.6 ps at FF)
+     - +5.7
+     - 0
+     - +17.1
+     - not read
+     - clean
+     - 13,566 (synthesis)
+     - not measured
+   * - response-branch
+     - ``zrwa_top-b``
+     - as top A; full signoff run SIGNOFF PASS; flat core_clk skew misses at FF (109.2 ps), every other own check passes (flat setup +6.2 ps, core_clk insertion 554.2 ps at SS)
+     - +10.7
+     - 0
+     - +11.3
+     - not read
+     - clean
+     - 13,566 (synthesis)
+     - not measured
+   * - response-branch (first build)
+     - ``zrwa_top-b``
+     - from the clean-build run's placed database with the response gate's sinks out of the feeds' means and the scan controls free in the slew repairs (trim at the latest feed); full signoff run into a scratch folder SIGNOFF PASS; no own check run
+     - +4.3
+     - 0
+     - +15.0
+     - not read
+     - clean
+     - 13,566 (synthesis)
+     - not measured

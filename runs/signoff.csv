@@ -55,34 +55,34 @@ zrwa_top-a,bench_full_bank_updates_per_kcycle,500
 zrwa_top-a,bench_lookup_latency_cycles,8
 zrwa_top-a,bench_lookups_per_kcycle,4000
 zrwa_top-a,bench_near_full_updates_per_kcycle,499
-zrwa_top-a,cell_area_um2,3828.42
+zrwa_top-a,cell_area_um2,3831.92
 zrwa_top-a,core_area_um2,118876
 zrwa_top-a,die_area_um2,119791
 zrwa_top-a,excepted_endpoints,28
 zrwa_top-a,exceptions,8
-zrwa_top-a,hold_slack_ns,0.012322
+zrwa_top-a,hold_slack_ns,0.017071
 zrwa_top-a,max_delays_ns,1.0667
 zrwa_top-a,period_ns,1.06665
-zrwa_top-a,power_mw,139.147
-zrwa_top-a,setup_slack_ns,0.00611
+zrwa_top-a,power_mw,139.23
+zrwa_top-a,setup_slack_ns,0.005743
 zrwa_top-a,synth_cells,13566
 zrwa_top-a,timed_endpoints,19120
-zrwa_top-a,wire_length_um,417991
+zrwa_top-a,wire_length_um,419041
 zrwa_top-b,bench_bank_updates_per_kcycle,971
 zrwa_top-b,bench_full_bank_updates_per_kcycle,500
 zrwa_top-b,bench_lookup_latency_cycles,8
 zrwa_top-b,bench_lookups_per_kcycle,4000
 zrwa_top-b,bench_near_full_updates_per_kcycle,499
-zrwa_top-b,cell_area_um2,3865.58
+zrwa_top-b,cell_area_um2,3843.52
 zrwa_top-b,core_area_um2,116954
 zrwa_top-b,die_area_um2,117789
 zrwa_top-b,excepted_endpoints,28
 zrwa_top-b,exceptions,8
-zrwa_top-b,hold_slack_ns,0.005729
+zrwa_top-b,hold_slack_ns,0.011344
 zrwa_top-b,max_delays_ns,1.0667
 zrwa_top-b,period_ns,1.06665
-zrwa_top-b,power_mw,139.231
-zrwa_top-b,setup_slack_ns,-0.00379
+zrwa_top-b,power_mw,139.164
+zrwa_top-b,setup_slack_ns,0.010729
 zrwa_top-b,synth_cells,13566
 zrwa_top-b,timed_endpoints,19120
-zrwa_top-b,wire_length_um,415740
+zrwa_top-b,wire_length_um,414712

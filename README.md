@@ -8,37 +8,28 @@ ASAP7 at 937.5 MHz as a top level with four identical hardened bank
 partitions and a merge partition, 30 SRAMs in all, in two revisions (B gives
 a 3.648 um strip of the south edge away).
 
-![Routed top level, revision A (clean-build run)](runs/pictures/zrwa_top-a-final-clean-build.png)
+![Routed top level, revision B (response-branch run)](runs/pictures/zrwa_top-b-final-response-branch.png)
 
-The RTL was last mended for a failing test of the bench (the slot-reuse
-run, `runs/slot-reuse.rst`): a rewrite that finds the prefetch queue empty
-while its sector's previous UPDATE is still in the in-flight table now
-reuses that entry's slot, so a bank takes rewrites of one sector over and
-over at one every two cycles with one or two free slots (499 per 1,000
-cycles or more at every free count from 8 down to 1 for random sectors, one
-sector and two in turn, against 400 for one sector with one or two free
-slots before). Every level was then built again from the checkout into an empty build
-folder, and `make signoff` judged the result (the clean-build run,
-`runs/clean-build.rst`). The bank and both merges came out as before and
-sign off by the machine's `signoff` command (`SIGNOFF PASS`); top A, built
-on the final bank views, signs off too and passes every one of the
-project's own checks (flat setup +6.1 ps, core_clk insertion 557.1 ps at
-SS). In `make signoff` top B's layout stopped in its first physical ECO
-pass, where the detailed router found no access point for one flip-flop's
-scan-enable pin in its worker (DRT-1231); that step now runs again with
-larger workers, and top B, built on from there, misses setup by 3.8 ps at
-ten response port registers, the slew limit at four pins of its scan-input
-gating net and the flat clock insertion (core_clk 656.3 ps at SS). The
-design is therefore **not signed off** (the open items).
-`runs/signoff.csv` holds the figures of the clean-build run.
+**Status: not signed off.** The bank, both merges and top B pass the
+machine's `signoff` (`SIGNOFF PASS`); top A fails its slew limit at one pin
+(352.4 ps at SS against 320 ps). The project's own checks pass on revision
+A and on revision B but for its flat clock skew at FF (109.2 ps against
+100 ps). Both misses stand under Open items.
+
+Every figure below comes from the response-branch run
+(`runs/response-branch.rst`): `make signoff` into an empty build folder,
+which built all five layouts from the checkout and ran the full `signoff
+run` of each and the project's own checks of both revisions. The run was
+stopped once while the tops were routed and started again in the same
+folder, where make kept the partitions and built both tops again from
+their clock tree stage.
 
 ## Targets and results
 
 Figures from the full `signoff run` of each layout and the project's own
-checks in the clean-build run (`runs/clean-build.rst`), unless the row says
-otherwise. `runs/signoff.csv`
-holds the figures of those runs, and the earlier runs' records hold the
-figures of the layouts built from earlier RTL, outlines or flows.
+checks in the response-branch run (`runs/response-branch.rst`), unless the
+row says otherwise. `runs/signoff.csv` holds the figures of those signoff
+runs.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,52 +37,45 @@ figures of the layouts built from earlier RTL, outlines or flows.
 | updates per 1,000 cycles in one bank | at least 495 | 971 from an empty bank, 499 with 8 to 1 free slots for random sectors, one sector over and over and two in turn (the slowest 1,000 cycles of all 24 streams), 500 on a full bank | bench `workload`, `near_full` and `full_bank` |
 | lookup latency without contention | at most 8 cycles | 8 | bench `workload` |
 | coverage, mutants | 90% of lines and branches; 85% of 30, 70% of 20 mutants | pass at every level (mutants: bank 90% and 75%, merge 90% and 95%, top 90% and 80%) | `make function` (slot-reuse run) |
-| core clock at SS, setup | 0 ps | bank +6.4, merge A +6.4, merge B +1.7, top A +6.1, **top B -3.8** | |
-| hold at SS and FF | 0 ps | bank +11.3, merge A +19.7, merge B +6.9, top A +12.3, top B +5.7 | |
-| clock slew at TT | 60 ps | bank 53.0, merge A 25.0, merge B 34.9, top A 45.7, top B 52.2 | |
-| port skew at the port registers | 53.3 ps | bank 16.7, merge A 24.7, merge B 28.5, top A 36.3, top B 38.7 (largest over the corners) | |
-| flat insertion, skew | 600 ps, 100 ps | A: core_clk 557.1 ps at SS (385.0 ps at FF), skew 71.6 and 89.5 ps, axi_clk 501.7 ps; **B misses: core_clk 656.3 ps at SS** (430.3 ps at FF), skew 70.2 and 94.7 ps, **axi_clk 605.4 ps** | `make checks REVISION=a\|b` |
-| flat setup and hold | 0 ps | A: setup +6.1 ps at SS, hold +11.2 ps at FF, every mode and corner; **B misses setup by 3.8 ps at SS** (TNS -21.3 ps), hold +4.9 ps | `make checks REVISION=a\|b` |
+| core clock at SS, setup | 0 ps | bank +6.4, merge A +6.4, merge B +1.7, top A +5.7, top B +10.7 | |
+| hold at SS and FF | 0 ps | bank +11.3, merge A +19.7, merge B +6.9, top A +17.1, top B +11.3 | |
+| clock slew at TT | 60 ps | bank 53.0, merge A 25.0, merge B 34.9, top A 46.6, top B 46.0 | |
+| port skew at the port registers | 53.3 ps | bank 16.7, merge A 24.7, merge B 28.5, top A 42.9, top B 45.5 (largest over the corners, at SS) | |
+| flat insertion, skew | 600 ps, 100 ps | A: core_clk 572.6 ps at SS (401.3 ps at FF), skew 76.4 and 96.6 ps, axi_clk 521.2 ps; B: core_clk 554.2 ps at SS (387.1 ps at FF), axi_clk 497.6 ps, skew 83.1 ps at SS and **109.2 ps at FF** | `make checks REVISION=a\|b` |
+| flat setup and hold | 0 ps | A: setup +5.2 ps at SS, hold +11.2 ps at FF; B: setup +6.2 ps, hold +11.2 ps; every mode and corner | `make checks REVISION=a\|b` |
 | static IR drop | 3% per rail: 2% at the top, 1% in a partition | bank 0.75%, merge A 0.55%, merge B 0.39%, top A 1.74%, top B 1.76% | |
-| power on the workload | none | bank 31.79 mW, merge A 6.55 mW, merge B 6.54 mW; chip 139.15 mW (A), 139.23 mW (B), the partitions counted with their own runs | |
-| SLVT share | at most 25% of cells | 4.3% of the chip on A (bank 4.7%, merge A 3.8%, top A 2.6%), 4.4% on B | `make checks REVISION=a\|b` |
+| power on the workload | none | bank 31.79 mW, merge A 6.55 mW, merge B 6.54 mW; chip 139.23 mW (A), 139.16 mW (B), the partitions counted with their own runs | |
+| SLVT share | at most 25% of cells | 4.3% of the chip on both revisions (bank 4.7%, merge A 3.8%, merge B 4.0%, top A 2.9%, top B 2.7%) | `make checks REVISION=a\|b` |
 | starting utilization | bank 52%, merge 50% (B 54%) | bank 52.1%, merge A 50.2%, merge B 53.7% | `make checks REVISION=a\|b` |
 | outline area | bank 18,940, merge 4,850, top 119,800 um2 | 18,936.7, 4,811.9 (B 4,491.1), 119,791 | |
 | DRC, LVS, equivalence | clean | clean at every level (DRC 0 in the deck's sampled windows on each top, which signoff draws) | |
-| full signoff run | `SIGNOFF PASS` | bank, merge A, merge B, top A; **top B fails slack (setup -3.8 ps) and electrical (slew 339.8 ps at SS at four pins, limit 320 ps)** | `make signoff`; top B's by hand |
+| full signoff run | `SIGNOFF PASS` | bank, merge A, merge B, top B; **top A fails electrical: slew 352.4 ps at SS at one pin (limit 320 ps)** | `make signoff` |
 | kept pins of revision B | identical west, north, east pins; south order | pass: 228 west, 112 north and 30 east pins alike, 164 south pins in order | `make check-kept-pins`; `make check-kept-pins-faults` (input-repeater run) |
 
 ## Open items
 
-Every miss stands in `signoff/pending` with its figure and cause, and the
-clean-build record gives the router's output:
+Every miss stands in `signoff/pending` with its figure:
 
-- `top_b_timing`: top B's full signoff run fails setup at SS by 3.8 ps
-  (`rsp_data[61]` from `g_return[3].u_return_queue.head[1]`, 10 endpoints,
-  -18.9 ps in all) and the slew limit at four pins (339.8 ps at SS against
-  320 ps, at the AND cells on `net3021`, which gates the partitions' scan
-  inputs). Its final comes from the second physical ECO pass; a third pass
-  left -21.3 ps at the same registers.
-- `clock_tree`: top B's flat core_clk insertion is 656.3 ps at SS (16,568
-  of 17,157 sinks over 600 ps) and axi_clk 605.4 ps; skew passes. Its own
-  registers start about 100 ps later than revision A's, though both clock
-  tree stages aimed at the same arrival; where the delay comes in has not
-  been read.
-- `flat_timing`: top B's flat setup misses by 3.8 ps at SS (the same
-  registers); hold passes.
-- In `make signoff` top B's first physical ECO pass stopped in the
-  router's clean step (DRT-1231, a pin without an access point in its
-  worker); the step now runs again with workers of 9 global routing cells
-  when that happens. Top B's layout was then built on stage by stage and
-  its signoff run and checks made by hand, not by one `make signoff`.
-- The design is therefore **not signed off**: revision A and the
-  partitions pass the machine's signoff and the project's own checks;
-  revision B misses the three items above.
+- `zrwa_top-a:electrical`: top A's full signoff run fails the slew limit at
+  one pin, `_20778_/A` (352.4 ps at SS against 320 ps; 291.2 ps at TT), the
+  spine's OR input from the walk data net `bank_wlk_rdata[125]`. The flow's
+  final report shows it; the second physical ECO pass's report after its
+  repairs did not. The row makes that run `SIGNOFF OPEN`, not `SIGNOFF
+  PASS`.
+- `clock_tree`: revision B's flat core_clk skew is 109.2 ps at FF against
+  100 ps, from the top's earliest sink (`u_registers.cpy_valid_seen`,
+  277.9 ps; the top's sinks average 335.8 ps) to bank 0's latest (387.1
+  ps). At SS it is 83.1 ps, and insertion passes at both corners.
+- The design is therefore **not signed off**: `make signoff` exits
+  non-zero on these two items, and every other check of both revisions
+  passes.
 - `signoff run --release` was not run (it admits no open item), and no
   release has been made.
-- The hand-off views (`make handoff`) were not built again for these
-  layouts, and the integration notes' figures that name earlier runs stay
-  as they were.
+- The hand-off views (`make handoff`) and `make check-liberty-model` were
+  not run on these layouts, and the integration notes' figures that name
+  earlier runs stay as they were.
+- Not run on these layouts: the own checks' and simulations' planted
+  faults, and the kept-pin check's planted faults.
 - A weakness found by reading the merge, not by a failing test: its
   round-robin cleanup pick masks an entry while that entry's bank is
   cleaning, so the pointer can pass it. If completions of the same bank
@@ -99,14 +83,13 @@ clean-build record gives the router's output:
   interface document bounds the FLUSH_DONE wait only while no later
   completion of that bank is taken.
 
-The physical ECO's further passes `fix3` to `fix6` are stage targets, each
-on the pass before, that no final stage uses now; they stay in
-`flow/flow.mk` for a layout that needs them. A third pass of top B was
-tried in the clean-build run and left more setup miss than the second.
+Further passes of the physical ECO (`fix3` to `fix6`), which no layout
+uses, stand in `flow/extra_passes.mk`, outside the build and CI; the file
+names the commits at which they ran.
 
 The scan shift simulation passes through every chain of all three levels
-of revision A, and of revision B; the four-state
-reset simulation passes on the current RTL (clean-build run). Mutant
+of both revisions, and the four-state reset simulation passes
+(response-branch run). Mutant
 survivors that still want a test, and those that no port test reaches, are
 listed in `tb/README.rst`. `tb/pending` is empty.
 
@@ -114,34 +97,21 @@ listed in `tb/README.rst`. `tb/pending` is empty.
 
 The RTL is frozen at commit 128d48d (the specification, section RTL
 freeze). From then on a change to the RTL needs a reason from a report, a
-review finding or a failing test, named in its commit. Ten changes have
-been made since: the spine's flush-start selection is registered (a
--180.6 ps bank-to-bank path in flat timing), the bank's drain loads its
-insert fields into one register set (setup -109.3 ps at signoff), the
-spine ORs and registers the walk data per side of the merge (top global
-routing short of tracks over the merge), each return queue's release
-comes from its own copies of the response side's valid and ready history
-(the placed top's response path, -35.9 ps, to +10.3 ps), each return queue
-reads its head and next entries by the registered head and lets the release
-pick one (the response path, -133.9 ps in the patch run's signoff of top A;
-a miter with the registers cut shows the queue's function unchanged), and
-the response side keeps `done_next` as a net of its own (rsp_ready into the
-completion flags, -156.7 ps placed, to +10.2 ps). The last two are repairs
-for failing tests of the bench (RTL-repair run): the AXI4-Lite slave acts on
-a write or read only at an edge where its valids and readies are all high
-(an AXI reset that withdrew a `CLEAR` write still cleared the counters;
-commit 30d8073), and an in-place UPDATE writes its table word back in the
-cycle after its read instead of entering the in-flight table (a full bank
-took one rewrite every five cycles; commit bbb3cd7). The ninth mends a
-failing test of the bench as well (rewrite-rate run): an UPDATE that finds
-the prefetch queue empty reads its sector's bit in the sector-valid
-bitmap and, if the sector is staged and not in flight, is served in place
-(a bank with one free slot took one rewrite every five cycles, with two
-free slots two; commits 6807ad7 and 7532c9a). The tenth mends another failing test of
-the bench (slot-reuse run): a rewrite that finds the prefetch queue empty
-while its sector's previous UPDATE is still in the in-flight table reuses
-that entry's slot (one sector rewritten over and over took two rewrites
-every five cycles with one or two free slots; commit 7c85762).
+review finding or a failing test, named in its commit. The ten changes
+since, each told with its reason in that section and in its commit:
+
+| change | reason | commit |
+|---|---|---|
+| the spine's flush-start selection registered | flat timing, bank to bank, -180.6 ps | a82a0fb |
+| the bank's drain loads its insert fields into one register set | signoff setup, -109.3 ps | 5784fe7 |
+| the spine ORs and registers the walk data per side of the merge | the top's global routing short of tracks over the merge | 5784fe7 |
+| each return queue's release from its own copies of the response side's valid and ready history | the placed top's response path, -35.9 ps | bb01059 |
+| each return queue reads its head and next entries by the registered head | the response path, -133.9 ps in signoff | c36203b |
+| the response side keeps `done_next` as a net of its own | rsp_ready into the completion flags, -156.7 ps placed | 2e70ded |
+| the AXI4-Lite slave acts only at an edge where its valids and readies are all high | a failing bench test | 30d8073 |
+| an in-place UPDATE writes its table word back in the cycle after its read | a failing bench test | bbb3cd7 |
+| an UPDATE that finds the prefetch queue empty is served in place if its sector is staged and not in flight | a failing bench test | 6807ad7, 7532c9a |
+| a rewrite that finds the prefetch queue empty reuses its sector's in-flight slot | a failing bench test | 7c85762 |
 
 ## Layout of the repository
 
@@ -197,20 +167,13 @@ what a later commit changed. `make check-signoff-plan`, part of `make
 test`, dry-runs the layout step and fails unless it starts the flow of all
 five builds; it is seen to fail on a copy of the Makefile whose layout
 targets are pattern rules, which make does not apply to phony targets.
-In the clean-build run (`runs/clean-build.rst`) the three partitions were
-built into an empty build folder by the layout step's own commands, and
-`make signoff SIGNOFF_ARGS=--record THREADS=14` then built both tops and
-ran every later step; it failed on top B's layout, which was then built on
-stage by stage and judged by hand (the record says how).
 The stages can be
 run one at a time:
 
-    make synth|floorplan|place|timing|cts|grt|route|patch|eco|fix|fix2|fix3|fix4|final|gds|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b
+    make synth|floorplan|place|timing|cts|grt|route|patch|eco|fix|fix2|final|gds|abstract LEVEL=zrwa_bank|zrwa_merge|zrwa_top REVISION=a|b
 
 At the top, `fix` and `fix2` are the two passes of the physical ECO
-(`flow/fix.tcl`; `fix3` to `fix6` are further passes of the same stage,
-which take a database that an earlier version of it built on through the
-current one): repairs on the routed and extracted database
+(`flow/fix.tcl`): repairs on the routed and extracted database
 (tie cells beside constant outputs, clock leaves split where the wire makes
 the slew, with the new buffer beside the leaf buffer, port registers moved
 towards the mean clock arrival, repeaters in front of partition inputs that
