@@ -184,7 +184,12 @@ while the second physical ECO pass's report after its repairs listed no
 slew miss; where the net changed between them has not been read. Top B's
 FF skew comes from its earliest top sinks: the response register's branch
 is now 40 ps after the register mean at SS as meant (its sinks are the
-latest at SS, 554.2 ps), and the top's sinks spread over 93.6 ps at FF.
+latest at SS, 554.2 ps), and the top's sinks spread over 93.6 ps at FF;
+423 of them, the register block's counters and error-information registers
+among them, read under 300 ps at FF. The feeds are balanced at SS alone,
+and their delay chains mix buffers and HB delay cells of three flavours,
+which need not scale alike from SS to FF; that this is the cause has not
+been read.
 Neither miss has been mended; both stand in ``signoff/pending``.
 
 Not run in this run: the hand-off (``make handoff``) and its Liberty check,
